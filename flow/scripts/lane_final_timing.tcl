@@ -6,7 +6,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # TIMING
-set report $::env(REPORTS_DIR)/6_lane_timing.rpt
+set report $::env(REPORTS_DIR)/6_timing.rpt
 report_clock_latency -clocks core_clk -scenes slow > $report
 report_clock_latency -clocks core_clk -scenes fast >> $report
 foreach corner $::env(CORNERS) {

@@ -20,14 +20,18 @@ set banks [lsort -dictionary -index 0 $banks]
 # Two columns flush with the north corners of the core. The west pair is
 # mirrored so that every pin (M4, on the macro's left edge) faces the centre
 # channel. Flush edges leave no short rows beside a bank without a tap.
+# Stacked without a gap, the top pins of the lower bank lay within M4
+# spacing of the upper bank, and the router left two spacing errors there.
 set master [[lindex $banks 0 1] getMaster]
 set bank_width [expr { [$master getWidth] / double($dbu) }]
 set bank_height [expr { [$master getHeight] / double($dbu) }]
+set gap $::env(SHG_BANK_GAP)
+set lower_y [expr { $core_uy - 2 * $bank_height - $gap }]
 set places [list \
   [list $core_lx [expr { $core_uy - $bank_height }] MY] \
-  [list $core_lx [expr { $core_uy - 2 * $bank_height }] MY] \
+  [list $core_lx $lower_y MY] \
   [list [expr { $core_ux - $bank_width }] [expr { $core_uy - $bank_height }] R0] \
-  [list [expr { $core_ux - $bank_width }] [expr { $core_uy - 2 * $bank_height }] R0]]
+  [list [expr { $core_ux - $bank_width }] $lower_y R0]]
 
 foreach bank $banks place $places {
   lassign $place x y orientation

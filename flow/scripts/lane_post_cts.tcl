@@ -13,6 +13,12 @@ proc lane_clock_net_is_free { net } {
   }
 }
 
+# SCAN ORDER
+# Chains were stitched by location before the tree existed. A link between
+# two leaf nets costs a hold buffer or two, so each chain is ordered again by
+# leaf net.
+source $::env(SHG_FLOW_DIR)/scripts/scan_leaf_order.tcl
+
 # BANK CLOCKS
 # Each bank gets a clock buffer of its own beside its clock pin, driven from
 # the net that feeds the free leaf buffer nearest the pin. On the leaf net
@@ -116,15 +122,9 @@ report_clock_latency -clocks core_clk -scenes fast
 
 # TIMING REPAIR
 # Setup and hold at both corners, hold with the margin of HOLD_SLACK_MARGIN.
-# Hold repair may use the delay cells HB*, which the platform's dont-use
-# pattern for weak cells (*xp*) bars too. Each does the work of two or three
-# buffers on the scan and bank input paths.
 repair_design_helper
 repair_timing_helper -setup
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
-unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 35
-set_dont_use $delay_cells
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

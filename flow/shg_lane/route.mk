@@ -27,4 +27,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
+# The kit's bank view has no layout, so the merge keeps the bank cells empty.
+export GDS_ALLOW_EMPTY = fakeram.*
 export POST_FINAL_REPORT_TCL = $(SHG_FLOW_DIR)/scripts/lane_final_timing.tcl
