@@ -14,6 +14,7 @@ include mk/bench_top.mk
 include mk/flow.mk
 include mk/route.mk
 include mk/checks.mk
+include mk/flat.mk
 
 # CI
 ci: model-test function lane-gpl flow-check early floorplan-check
@@ -26,18 +27,28 @@ $(SRAM_VIEW): flow/scripts/lane_sram_view.tcl
 	tclsh flow/scripts/lane_sram_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $@
 
 function: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/shg_lane.toml --only lock,design,bench,mutants --out $(OUT)/shg_lane.function
-	$(SIGNOFF) run signoff/shg_top.toml --only lock,design,bench,mutants --out $(OUT)/shg_top.function
+	$(SIGNOFF) run signoff/shg_lane.toml --only lock,design,bench,mutants,coverage --out $(OUT)/shg_lane.function
+	$(SIGNOFF) run signoff/shg_top.toml --only lock,design,bench,mutants,coverage --out $(OUT)/shg_top.function
 
-early: lane-gpl top-synth $(SRAM_VIEW)
+# The top is judged on its synthesized netlist, with the placed lane's
+# views, since CI routes no lane.
+early: lane-gpl lane-abstract top-yosys $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/shg_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(OUT)/shg_lane.early
-	$(SIGNOFF) run signoff/shg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(OUT)/shg_top.early
+	$(SIGNOFF) run signoff/shg_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) \
+	  --out $(OUT)/shg_top.early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command. The top is not
-# routed yet, so this fails after the lane's run.
-signoff: lane-signoff
-	@echo "shg_top: no routed database yet, so no sign-off run"; exit 1
+# Every level from a clean checkout to GDS, the command at each level, then
+# the project's own checks. Each runs even when one before it fails, and the
+# target fails if any did.
+SIGNOFF_STEPS := lane-signoff top-signoff flat-timing scan-shift-lane scan-shift-top reset-xcheck \
+  lane-targets top-targets
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/*

@@ -31,14 +31,16 @@ reset-xcheck-fault:
 	fi
 
 # SCAN SHIFT
+# The chains are read from the routed databases, since the clock-tree stage
+# orders them again by leaf net.
 scan-shift-lane:
-	python3 scripts/scan_shift.py designs/shg_lane.json --odb $(CHECKS_LANE_RESULTS)/3_place.odb \
+	python3 scripts/scan_shift.py designs/shg_lane.json --odb $(CHECKS_LANE_RESULTS)/6_final.odb \
 	  --chains $(CHECKS_LANE_RESULTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_shift/shg_lane --threads $(CHECKS_THREADS)
 
 # The lane chains run through the lane abstract at the top, so the top check
 # covers the top's own five chains and the wiring to and from the lane pins.
 scan-shift-top:
-	python3 scripts/scan_shift.py design.json --odb $(CHECKS_TOP_RESULTS)/3_place.odb \
+	python3 scripts/scan_shift.py design.json --odb $(CHECKS_TOP_RESULTS)/6_final.odb \
 	  --chains $(CHECKS_TOP_RESULTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_shift/shg_top --threads $(CHECKS_THREADS)
 
 # A cut chain must fail in the trace and in the shift. Two swapped flops
@@ -49,7 +51,7 @@ scan-shift-lane-fault-cut: SCAN_FAULT_CHAIN = 1
 scan-shift-lane-fault-swap: SCAN_FAULT_CHAIN = 2
 scan-shift-lane-fault-cut scan-shift-lane-fault-swap: scan-shift-lane-fault-%:
 	@mkdir -p $(CHECKS_DIR)/scan_shift/shg_lane_$*
-	@python3 scripts/scan_shift.py designs/shg_lane.json --odb $(CHECKS_LANE_RESULTS)/3_place.odb \
+	@python3 scripts/scan_shift.py designs/shg_lane.json --odb $(CHECKS_LANE_RESULTS)/6_final.odb \
 	  --chains $(CHECKS_LANE_RESULTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_shift/shg_lane_$* \
 	  --threads $(CHECKS_THREADS) --break $* > $(CHECKS_DIR)/scan_shift/shg_lane_$*/report.txt; \
 	status=$$?; cat $(CHECKS_DIR)/scan_shift/shg_lane_$*/report.txt; \

@@ -76,13 +76,15 @@ lane-gpl: lane-floorplan
 lane-place: lane-gpl
 	$(call flow_stage,$(LANE_RESULTS)/3_place.hash,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_place.odb,$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# Timing views are written one corner a session. With both corners loaded
-# the fast view takes the slow clock-to-output. They come from a copy of the
-# placed lane whose SDC leaves the clock port undriven, since
+# Placed-lane views serve the top's early check in CI, before the lane is
+# routed. They are written one corner a session under a flow variant of
+# their own, so they never replace the routed lane's views, from a copy of
+# the placed lane whose SDC leaves the clock port undriven, since
 # write_timing_model counts the port's driving cell into every arc.
-LANE_VIEWS = $(LANE_ORFS) ABSTRACT_SOURCE=3_views
+LANE_PLACED_VIEWS := $(FLOW_BUILD)/results/asap7/shg_lane/placed
+LANE_VIEWS = $(LANE_ORFS) FLOW_VARIANT=placed ABSTRACT_SOURCE=3_views
 lane-abstract: lane-place
-	$(call flow_stage,$(LANE_RESULTS)/shg_lane_views.hash,$(LANE_ABSTRACT_INPUTS),$(LANE_RESULTS)/shg_lane_fast.lib,cp $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_views.odb && grep -v "^set_driving_cell .*get_ports {core_clk}" $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_views.sdc && $(LANE_VIEWS) CORNERS=slow do-generate_abstract && $(LANE_VIEWS) CORNERS=typical do-generate_abstract && $(LANE_VIEWS) CORNERS=fast do-generate_abstract)
+	$(call flow_stage,$(LANE_PLACED_VIEWS)/shg_lane_views.hash,$(LANE_ABSTRACT_INPUTS),$(LANE_PLACED_VIEWS)/shg_lane_fast.lib,mkdir -p $(LANE_PLACED_VIEWS) && cp $(LANE_RESULTS)/3_place.odb $(LANE_PLACED_VIEWS)/3_views.odb && grep -v "^set_driving_cell .*get_ports {core_clk}" $(LANE_RESULTS)/3_place.sdc > $(LANE_PLACED_VIEWS)/3_views.sdc && $(LANE_VIEWS) CORNERS=slow do-generate_abstract && $(LANE_VIEWS) CORNERS=typical do-generate_abstract && $(LANE_VIEWS) CORNERS=fast do-generate_abstract)
 
 # TOP
 TOP_CONFIG := $(FLOW_ROOT)/flow/shg_top/config.mk
@@ -96,26 +98,28 @@ TOP_YOSYS_INPUTS = $(TOP_CONFIG) "DESIGN SYNTHESIS" \
   -file $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil \
   -file $(FLOW_ROOT)/flow/scripts/synth.tcl -text '$(FLOW_DONT_USE)'
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) "DESIGN SYNTHESIS" \
-  -stamp $(TOP_RESULTS)/1_2_yosys.hash -stamp $(LANE_RESULTS)/shg_lane_views.hash \
+  -stamp $(TOP_RESULTS)/1_2_yosys.hash -stamp $(LANE_RESULTS)/6_views.hash \
   -file $(TOP_SDC) -file $(FLOW_ROOT)/flow/scripts/flow_sdc.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) "DESIGN FLOORPLAN" \
-  -stamp $(TOP_RESULTS)/1_synth.hash -stamp $(LANE_RESULTS)/shg_lane_views.hash \
+  -stamp $(TOP_RESULTS)/1_synth.hash -stamp $(LANE_RESULTS)/6_views.hash \
   -file $(FLOW_ROOT)/flow/pin_order.tcl \
   $(foreach hook,top_outline top_floorplan top_pdn pin_place scan_swap netlist_edit,\
     -file $(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 TOP_GPL_INPUTS = $(TOP_CONFIG) "DESIGN PLACEMENT" \
   -stamp $(TOP_RESULTS)/2_floorplan.hash \
-  -file $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl -file $(FLOW_ROOT)/flow/scripts/netlist_edit.tcl
+  -file $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl -file $(FLOW_ROOT)/flow/scripts/netlist_edit.tcl \
+  -file $(FLOW_ROOT)/flow/scripts/top_regions.tcl
 TOP_PLACE_INPUTS = $(TOP_CONFIG) "DESIGN PLACEMENT" \
   -stamp $(TOP_RESULTS)/3_3_place_gp.hash
 
-# The top netlist needs no lane view, the top database does.
+# The top netlist needs no lane view. The top database is built on the
+# routed lane's views.
 .PHONY: top-yosys top-synth top-floorplan top-gpl top-place
 top-yosys:
 	$(call flow_stage,$(TOP_RESULTS)/1_1_yosys_canonicalize.hash,$(TOP_CANONICAL_INPUTS),$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil,$(TOP_ORFS) do-yosys-canonicalize)
 	$(call flow_stage,$(TOP_RESULTS)/1_2_yosys.hash,$(TOP_YOSYS_INPUTS),$(TOP_RESULTS)/1_2_yosys.v,$(TOP_ORFS) do-yosys)
 
-top-synth: top-yosys lane-abstract
+top-synth: top-yosys lane-views
 	$(call flow_stage,$(TOP_RESULTS)/1_synth.hash,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth)
 
 top-floorplan: top-synth
@@ -145,21 +149,39 @@ flow-check: lane-gpl
 	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/flow/scripts/flow_check.tcl
 
 floorplan-check: lane-gpl
-	$(call floorplan_check,shg_lane,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_CONFIG),$(LANE_RESULTS))
+	$(call floorplan_check,shg_lane,placed,$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_CONFIG),$(LANE_RESULTS))
 
 # FLOORPLAN CHECKS
-# $(call floorplan_check,LEVEL,DATABASE,CONFIG,RESULTS)
-define floorplan_check
-	CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) CHECK_CHAINS=$(4)/scan_chains.txt \
-	  CHECK_PIN_ORDER=$(FLOW_ROOT)/flow/pin_order.tcl \
-	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
-endef
+# $(call floorplan_check,LEVEL,STAGE,DATABASE,CONFIG,RESULTS)
+# The chains are compared with RESULTS/scan_chains.txt, which the clock tree
+# stage writes again in its new order. A placed database is compared with
+# the placement's order, which that stage keeps in scan_chains_placed.txt.
+check_inputs = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_DB=$(3) CHECK_CONFIG=$(4) \
+  CHECK_CHAINS=$(if $(filter placed,$(2)),$(firstword $(wildcard $(5)/scan_chains_placed.txt) $(5)/scan_chains.txt),$(5)/scan_chains.txt) \
+  CHECK_PIN_ORDER=$(FLOW_ROOT)/flow/pin_order.tcl
+floorplan_check = $(check_inputs) \
+  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: lane-check top-check
+.PHONY: lane-check top-check lane-targets top-targets targets-fault
 lane-check:
-	$(call floorplan_check,shg_lane,$(LANE_RESULTS)/3_place.odb,$(LANE_CONFIG),$(LANE_RESULTS))
+	$(call floorplan_check,shg_lane,placed,$(LANE_RESULTS)/3_place.odb,$(LANE_CONFIG),$(LANE_RESULTS))
 
 top-check:
-	$(call floorplan_check,shg_top,$(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),$(TOP_RESULTS))
+	$(call floorplan_check,shg_top,placed,$(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),$(TOP_RESULTS))
+
+lane-targets:
+	$(call floorplan_check,shg_lane,routed,$(LANE_RESULTS)/6_final.odb,$(LANE_CONFIG),$(LANE_RESULTS))
+
+top-targets:
+	$(call floorplan_check,shg_top,routed,$(TOP_RESULTS)/6_final.odb,$(TOP_CONFIG),$(TOP_RESULTS))
+
+# A copy of the routed lane gets one signal segment on M7 and one SLVT cell
+# more than the limit. The check must fail on exactly these two.
+TARGETS_FAULT_DIR = $(FLOW_BUILD)/targets_fault
+targets-fault:
+	mkdir -p $(TARGETS_FAULT_DIR)
+	$(call check_inputs,shg_lane,routed,$(LANE_RESULTS)/6_final.odb,$(LANE_CONFIG),$(LANE_RESULTS)) \
+	  FAULT_DIR=$(TARGETS_FAULT_DIR) \
+	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/scripts/targets_fault.tcl
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

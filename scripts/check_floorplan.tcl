@@ -6,18 +6,27 @@ proc verdict { ok item detail } {
   }
 }
 
+proc note { item detail } {
+  puts [format "%-5s %-22s %s" INFO $item $detail]
+}
+
 # INPUTS
-foreach name {CHECK_LEVEL CHECK_DB CHECK_CONFIG CHECK_CHAINS CHECK_PIN_ORDER} {
+foreach name {CHECK_LEVEL CHECK_STAGE CHECK_DB CHECK_CONFIG CHECK_CHAINS CHECK_PIN_ORDER} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL  inputs                 $name is not set"
     exit 1
   }
-  if { $name != "CHECK_LEVEL" && ![file isfile $::env($name)] } {
+  if { $name ni {CHECK_LEVEL CHECK_STAGE} && ![file isfile $::env($name)] } {
     puts "FAIL  inputs                 $::env($name) is missing"
     exit 1
   }
 }
 set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+if { $stage ni {placed routed} } {
+  puts "FAIL  inputs                 unknown stage $stage"
+  exit 1
+}
 
 # TARGETS
 # Lane utilization is held to 52% within 3 points on the placed database,
@@ -25,6 +34,7 @@ set level $::env(CHECK_LEVEL)
 switch -- $level {
   shg_lane {
     set top_layer M6
+    set supply_layer M6
     set chain_count 4
     set macro_master fakeram_256x64
     set macro_count 4
@@ -35,6 +45,7 @@ switch -- $level {
   }
   shg_top {
     set top_layer M7
+    set supply_layer M9
     set chain_count 5
     set macro_master shg_lane
     set macro_count 8
@@ -48,6 +59,7 @@ switch -- $level {
     exit 1
   }
 }
+set slvt_limit 0.25
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -84,50 +96,166 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr { [llength $high_pins] == 0 }] "signal pin layers" \
   "[llength $high_pins] signal pins above $top_layer [lrange $high_pins 0 4]"
-if { $level == "shg_lane" } {
-  set high_supply 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} } {
-      continue
+
+# WIRE LAYERS
+# Shapes are counted by layer, a via on its cut layer, and judged by the
+# highest metal they touch. Supply nets may go up to the supply layer.
+set via_layers {}
+proc via_layer { via } {
+  if { ![dict exists $::via_layers $via] } {
+    foreach box [$via getBoxes] {
+      if { [[$box getTechLayer] getType] == "CUT" } {
+        set cut [[$box getTechLayer] getName]
+      }
     }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if { $layer == "NULL" } {
-          set via [$box getTechVia]
-          if { $via == "NULL" } {
-            set via [$box getBlockVia]
-          }
-          set layer [$via getTopLayer]
+    dict set ::via_layers $via [list $cut [[$via getTopLayer] getRoutingLevel]]
+  }
+  return [dict get $::via_layers $via]
+}
+
+set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set decoder [odb::dbWireDecoder]
+set ceilings [dict create signal $limit supply [[$tech findLayer $supply_layer] getRoutingLevel]]
+set shapes {signal 0 supply 0}
+set high_signal {}
+set high_supply {}
+set wired_nets 0
+foreach net [$block getNets] {
+  set kind [expr { [$net getSigType] in {POWER GROUND} ? "supply" : "signal" }]
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via == "NULL" } {
+          set via [$box getBlockVia]
         }
-        if { [$layer getRoutingLevel] > $limit } {
-          incr high_supply
-        }
+        lappend found {*}[via_layer $via]
+      } else {
+        lappend found [[$box getTechLayer] getName] [[$box getTechLayer] getRoutingLevel]
       }
     }
   }
-  verdict [expr { $high_supply == 0 }] "supply layers" "$high_supply supply shapes above $top_layer"
+
+  # A segment ends at every point after the first of a path. The decoder
+  # gives a branch its starting point again.
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    if { $kind == "signal" } {
+      incr wired_nets
+    }
+    $decoder begin $wire
+    set points 0
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $op in $path_ops } {
+        set layer [$decoder getLayer]
+        set points 0
+      } elseif { $op in $point_ops } {
+        if { $points } {
+          lappend found [$layer getName] [$layer getRoutingLevel]
+        }
+        set points 1
+      } elseif { $op == $odb::dbWireDecoder_VIA } {
+        lappend found {*}[via_layer [$decoder getVia]]
+        set layer [$decoder getLayer]
+      } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+        lappend found {*}[via_layer [$decoder getTechVia]]
+        set layer [$decoder getLayer]
+      } elseif { $op == $odb::dbWireDecoder_RECT } {
+        lappend found [$layer getName] [$layer getRoutingLevel]
+      }
+    }
+  }
+
+  foreach {name routing_level} $found {
+    dict incr shapes $kind
+    if { $routing_level > [dict get $ceilings $kind] } {
+      dict incr high_$kind $name
+    }
+  }
+}
+
+foreach kind {signal supply} ceiling [list $top_layer $supply_layer] {
+  set count 0
+  set layers {}
+  dict for {name shapes_above} [set high_$kind] {
+    incr count $shapes_above
+    lappend layers "$name $shapes_above"
+  }
+  set detail "[dict get $shapes $kind] shapes, $count above $ceiling"
+  if { $kind == "signal" } {
+    set detail "[dict get $shapes $kind] shapes on $wired_nets nets, $count above $ceiling"
+  }
+  if { $count } {
+    append detail " ([join $layers ", "])"
+  }
+  if { [dict get $shapes $kind] > 0 } {
+    verdict [expr { $count == 0 }] "$kind wire layers" $detail
+  } elseif { $kind == "signal" && $stage == "placed" } {
+    note "signal wire layers" "no signal wires before routing"
+  } else {
+    verdict 0 "$kind wire layers" "no $kind wires in a $stage database"
+  }
 }
 
 # UTILIZATION
+# Fill and decap are left out, so that the routed figure compares with the
+# placed one.
 set cell_area 0.0
+set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { [$master getType] != "CORE_SPACER" } {
+    set cell_area [expr { $cell_area + $area }]
+  }
   if { ![$inst isPlaced] } {
     incr unplaced
   }
 }
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 verdict [expr { $unplaced == 0 }] "placement" "$unplaced instances unplaced"
-if { [info exists utilization] } {
-  set ratio [expr { $cell_area / $core_area }]
+set ratio [expr { ($cell_area + $macro_area) / $core_area }]
+if { $stage == "routed" } {
+  note "utilization" [format "%.1f%% of the core (standard cells %.1f%%, macros %.1f%%), judged when placed" \
+    [expr { 100 * $ratio }] [expr { 100 * $cell_area / $core_area }] [expr { 100 * $macro_area / $core_area }]]
+} elseif { [info exists utilization] } {
   lassign $utilization low high
   verdict [expr { $ratio >= $low && $ratio <= $high }] "utilization" \
     [format "%.1f%% of the core, target %.0f%% to %.0f%%" [expr { 100 * $ratio }] \
       [expr { 100 * $low }] [expr { 100 * $high }]]
 }
+
+# SLVT SHARE
+# Tie cells are netlist cells and count. Taps, fill and decap are physical
+# only and do not.
+set counted 0
+set slvt 0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isCore] } {
+    continue
+  }
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} } {
+    incr physical
+    continue
+  }
+  incr counted
+  if { [string match *_SL* [$master getName]] } {
+    incr slvt
+  }
+}
+set allowed [expr { int(floor($slvt_limit * $counted)) }]
+verdict [expr { $counted > 0 && $slvt <= $allowed }] "SLVT share" \
+  [format "%d of %d cells (%.1f%%), at most %d (%.0f%%), %d taps, fill and decap not counted" \
+    $slvt $counted [expr { $counted ? 100.0 * $slvt / $counted : 0 }] $allowed [expr { 100 * $slvt_limit }] $physical]
+
 if { [info exists aspect] } {
   set ratio [expr { double([$die dx]) / [$die dy] }]
   lassign $aspect low high
