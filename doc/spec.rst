@@ -111,7 +111,9 @@ clock          period      domain                             notes
 both, shift    10 ns       every scan chain                   100 MHz
 =============  ==========  =================================  ====================================
 
-Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. The planned insertion delay is about 250 ps. At the top, a balanced trunk runs from the centre of the north edge to the eight lane clock pins, and the strip's registers hang on leaf trees delayed by about the lanes' insertion delay, so lane and top registers meet. A flat timing script checks the skew across the boundary.
+Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
+
+At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, the last level driving two neighbouring lanes. With equal lanes on an equal pitch every lane pin sees the same wire and load. The lane's own tree is taken from its slow timing view (the mean of its shortest and longest clock-tree path), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. A flat timing script checks the skew across the boundary.
 
 The crossing between ``core_clk`` and ``fab_clk`` is bounded by ``set_max_delay`` without clock latency, one ``core_clk`` period, and its hold check is removed, because the synchronizers and the held copy make the exact arrival irrelevant within that bound.
 
@@ -123,6 +125,8 @@ Lane
 
 At eight lanes the lane is about 96 x 140 um. The four SRAMs stand in two columns in the north part, flush with the west and east core edges, with the west pair mirrored (MY) and the east pair in R0, so that all their pins, which are on one long edge, face the centre channel. The channel holds the bank controller, the write FIFO and the read registers. The south band, about 50 um deep, holds the load network, write-back and the port registers. Processor ports are on the south edge in the processors' order, and the crossbar, configuration, clock, reset and scan pins on the north edge. The east and west edges carry no pins.
 
+The two banks of a column stand 2.16 um apart. Stacked without a gap, the top pins of the lower bank lay within M4 spacing of the upper bank, and the router left two spacing errors there.
+
 The outline is set from the synthesized cell area at 52% utilization. The figures measured at the first synthesis are in ``runs/``.
 
 Top
@@ -130,12 +134,14 @@ Top
 
 The top is about 860 x 218 um, close to 4:1. The lanes stand in a row about 6 um above the south edge, 8 um apart, which keeps the channels under the limit of 10 um. The band below them holds the top's port buffers, so each processor pin runs straight up to its lane pin, and one pin-order file sets the order at both levels. The DMA ports and the DMA slice take the west end. The strip above the lanes, about 70 um deep, holds the crossbar slices above their lanes and the register file and CDC at the west end. Its depth is set by the 1,190 bus wires that cross its centre on M2, M4 and M6. AHB, clock, reset and test pins are on the north edge.
 
+Each crossbar slice and lane link is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band. The bus stages between lane pairs, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach.
+
 Signals use M1 to M6 in the lane and M1 to M7 at the top. M8 and M9 carry power only.
 
 Power
 -----
 
-The lane grid has M1 and M2 rails and M5 and M6 straps, with the SRAMs' M4 supply pins joined to M5. The M6 straps are the lane's supply pins. At the top, M7 straps join the lanes' M6 pins and the strip's own grid, and wide M8 and M9 straps are sized for about 2 W/mm\ :sup:`2` over the lanes. Bumps of each rail stand 50 um apart, and each bump feeds the M9 straps at several points under its pad rather than at one point.
+The lane grid has M1 and M2 rails and M5 and M6 straps, with the SRAMs' M4 supply pins joined to M5. The M6 straps are the lane's supply pins. At the top, M7 straps join the lanes' M6 pins and the strip's own grid, and wide M8 and M9 straps are sized for about 2 W/mm\ :sup:`2` over the lanes. Bumps of each rail stand 50 um apart, and each bump feeds the M9 straps at several points under its pad rather than at one point. The M9 straps of a rail are 25 um apart, so every second one carries a column of bumps, and the rows of the two rails are offset by 25 um. Each bump feeds its strap at five points 4 um apart under its 16 um pad. ``flow/scripts/top_bumps.tcl`` writes these points from the floorplan's grid into ``signoff/shg_top.power.toml``, which sign-off takes as the power sources, and ``make top-bumps`` fails when the committed file differs from the grid.
 
 The static IR-drop limit is 2% of the supply per rail, and the drops of the two levels add. It is split 0.4% to the lane and 1.6% to the top. The lane's share is small because its current flows only from the M6 pins down to the cells over at most half a lane, while the top carries the current of all eight lanes from the bumps. Each SRAM counts at 3 mW. The kit's SRAM Liberty already carries placeholder clock energy of about 3 mW at 1.1 GHz, so power and drop are judged on a run-time copy of that view without its power tables, plus the 3 mW per SRAM (DR-7). That view has one corner, so its timing carries a 10% derate, and every figure that rests on it is an estimate.
 
@@ -169,7 +175,7 @@ The plan estimates 23,000 instances for a lane and 14,000 for the top without it
 Test
 ----
 
-The design has full scan with ``SDFHx1``, which has no reset, so control state takes a synchronous reset. Each lane has four chains and the top four more on ``core_clk`` and one on ``fab_clk``, 37 in all. Chains never mix clocks and never end on a synchronizer's first stage. The scan ports are declared in the RTL, with outputs tied low, and the flow swaps the flops and stitches the chains by location after global placement. In ``shift``, ``test_mode`` holds every synchronized reset inactive and ``scan_en`` opens every clock gate.
+The design has full scan with ``SDFHx1``, which has no reset, so control state takes a synchronous reset. Each lane has four chains and the top four more on ``core_clk`` and one on ``fab_clk``, 37 in all. Chains never mix clocks and never end on a synchronizer's first stage. The scan ports are declared in the RTL, with outputs tied low, and the flow swaps the flops and stitches the chains by location after global placement. Once the clock tree exists, each chain is ordered again by leaf clock net, keeping the groups in their order along the chain. A link between two leaf nets needs a hold buffer or two, and the new order cut such links in the lane from 3,590 to 696. In ``shift``, ``test_mode`` holds every synchronized reset inactive and ``scan_en`` opens every clock gate.
 
 Protocol models
 ---------------

@@ -7,7 +7,8 @@ LANE_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
 LANE_CTS_INPUTS = $(LANE_ROUTE_CONFIG) "CLOCK TREE" \
   -stamp $(LANE_RESULTS)/3_place.hash -file $(LANE_SDC) \
-  -file $(LANE_SCRIPTS)/lane_cts_prepare.tcl -file $(LANE_SCRIPTS)/lane_post_cts.tcl
+  -file $(LANE_SCRIPTS)/lane_cts_prepare.tcl -file $(LANE_SCRIPTS)/lane_post_cts.tcl \
+  -file $(LANE_SCRIPTS)/scan_leaf_order.tcl -file $(LANE_SCRIPTS)/netlist_edit.tcl
 LANE_GRT_INPUTS = $(LANE_ROUTE_CONFIG) ROUTING \
   -stamp $(LANE_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl
 LANE_DRT_INPUTS = $(LANE_ROUTE_CONFIG) ROUTING -stamp $(LANE_RESULTS)/5_1_grt.hash
@@ -18,8 +19,13 @@ LANE_VIEWS_INPUTS = $(LANE_ROUTE_CONFIG) FINISHING \
   -stamp $(LANE_RESULTS)/6_final.hash -file $(LANE_SCRIPTS)/lane_views.tcl
 
 .PHONY: lane-cts lane-grt lane-route lane-final lane-views lane-signoff
+# The tree stage orders the chains again and rewrites scan_chains.txt, so
+# the placement's order is kept beside it for the placed-database checks.
+keep_placed_chains = { [ $(1)/scan_chains_placed.txt -nt $(1)/3_place.odb ] || \
+  cp $(1)/scan_chains.txt $(1)/scan_chains_placed.txt; }
+
 lane-cts: lane-place
-	$(call flow_stage,$(LANE_RESULTS)/4_cts.hash,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_cts.odb,$(LANE_ROUTE_ORFS) do-4_1_cts do-4_cts)
+	$(call flow_stage,$(LANE_RESULTS)/4_cts.hash,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_cts.odb,$(call keep_placed_chains,$(LANE_RESULTS)) && $(LANE_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 # Global routing is a stage of its own, so that congestion is judged before
 # the detailed router starts.
@@ -55,3 +61,50 @@ lane-views: lane-final
 lane-signoff: lane-final
 	tclsh $(LANE_SCRIPTS)/lane_sram_view.tcl $(LANE_LIBRARY_DIR)/fakeram_256x64.lib $(LANE_RESULTS)/fakeram_256x64.lib
 	$(SIGNOFF) run signoff/shg_lane.toml --out build/signoff/shg_lane
+
+# TOP FROM CLOCK TREE TO GDS
+TOP_ROUTE_CONFIG := $(FLOW_ROOT)/flow/shg_top/route.mk
+TOP_ROUTE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_THREADS) \
+  SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
+
+TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "CLOCK TREE" \
+  -stamp $(TOP_RESULTS)/3_place.hash -file $(TOP_SDC) \
+  -file $(LANE_SCRIPTS)/top_cts_prepare.tcl -file $(LANE_SCRIPTS)/top_post_cts.tcl \
+  -file $(LANE_SCRIPTS)/scan_leaf_order.tcl -file $(LANE_SCRIPTS)/netlist_edit.tcl
+TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
+  -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl
+TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
+TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
+  -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
+  -file $(LANE_SCRIPTS)/top_layer_rc.tcl
+TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.hash \
+  -stamp $(LANE_RESULTS)/6_final_gds.hash
+
+.PHONY: top-cts top-grt top-route top-final top-bumps top-signoff
+top-cts: top-place
+	$(call flow_stage,$(TOP_RESULTS)/4_cts.hash,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,$(call keep_placed_chains,$(TOP_RESULTS)) && $(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
+
+top-grt: top-cts
+	$(call flow_stage,$(TOP_RESULTS)/5_1_grt.hash,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_ORFS) do-5_1_grt)
+
+top-route: top-grt
+	$(call flow_stage,$(TOP_RESULTS)/5_route.hash,$(TOP_DRT_INPUTS),$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The top's GDS takes the lane's from its final stage.
+top-final: top-route lane-final
+	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call flow_stage,$(TOP_RESULTS)/6_final_gds.hash,$(TOP_GDS_INPUTS),$(TOP_RESULTS)/6_final.gds,rm -f $(TOP_RESULTS)/6_final.gds && $(TOP_ROUTE_ORFS) do-gds)
+
+# BUMPS
+# The feed points that sign-off takes as power sources come from the top's
+# M9 straps. The committed file must match the grid.
+TOP_BUMP_PLAN := 50.0 16.0 4.0
+top-bumps: top-floorplan
+	mkdir -p build/bumps
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=build/bumps/shg_top.power.toml BUMP_PLAN='$(TOP_BUMP_PLAN)' \
+	  openroad -exit -no_init -no_splash -threads 1 $(LANE_SCRIPTS)/top_bumps.tcl
+	diff -q build/bumps/shg_top.power.toml signoff/shg_top.power.toml || \
+	  { echo "signoff/shg_top.power.toml differs from the grid: copy build/bumps/shg_top.power.toml"; exit 1; }
+
+top-signoff: top-final lane-views top-bumps
+	$(SIGNOFF) run signoff/shg_top.toml --out build/signoff/shg_top

@@ -1,6 +1,9 @@
-include = "signoff/shg_top.limits.toml"
+include = ["signoff/shg_top.limits.toml", "signoff/shg_top.power.toml"]
 design = "design.json"
 patience = 2                       # eight hardened lanes under a 20,000-cell strip
+
+[vars]
+lane_views = "build/flow/results/asap7/shg_lane/base"
 
 [files]
 synth = "build/flow/results/asap7/shg_top/base/1_2_yosys.v"
@@ -20,11 +23,12 @@ sdc = ["constraints/shg_top.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The routed lane's views. CI's early check reads the placed lane's instead.
 [[macro]]
 name = "shg_lane"
-lef = "build/flow/results/asap7/shg_lane/base/shg_lane.lef"
+lef = "$lane_views/shg_lane.lef"
 gds = "build/flow/results/asap7/shg_lane/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/shg_lane/base/shg_lane_slow.lib", typical = "build/flow/results/asap7/shg_lane/base/shg_lane_typical.lib", fast = "build/flow/results/asap7/shg_lane/base/shg_lane_fast.lib" }
+lib = { slow = "$lane_views/shg_lane_slow.lib", typical = "$lane_views/shg_lane_typical.lib", fast = "$lane_views/shg_lane_fast.lib" }
 
 # PORT BUDGETS
 # The scan chains and the fabric reset have no budget of the specification.

@@ -13,8 +13,9 @@ export SHG_FLOW_DIR = $(SHG_ROOT)/flow
 # The lane is hardened once and placed eight times from its own views.
 # Synthesis sees it as a black box from its RTL, so it needs no view yet,
 # and reads the bank view only so that the lane files parse.
-SHG_LANE_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/shg_lane/$(FLOW_VARIANT)
+export SHG_LANE_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/shg_lane/base
 export ADDITIONAL_LEFS = $(SHG_LANE_VIEWS)/shg_lane.lef
+export ADDITIONAL_GDS = $(SHG_LANE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = shg_lane
 
@@ -26,6 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SHG_LANE_VIEWS)/shg_lane_fast.lib
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Metrics reports time the whole top after every stage, about two minutes
+# each.
+export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(SHG_FLOW_DIR)/scripts/synth.tcl
@@ -62,13 +66,22 @@ export MACRO_ROWS_HALO_Y = 1.0
 export SHG_M5_STRAPS = 0.12 0.072 5.4 0.3
 
 # PLACEMENT
-# No setup repair yet. The lane views come from the placed lane, whose
-# unbuffered clock net shows up in them as about 630 ps of insertion, so
-# repair waits for views from after the lane's clock tree.
+# Fences keep each crossbar slice above its lane and the register file, CDC
+# and DMA in the west band. They are drawn after the scan swap, which
+# rebuilds every flop and would drop its group.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHG_FLOW_DIR)/scripts/top_regions.tcl
+# Fences 40 um wide, centred on their lanes, and the west band's fence with
+# a free column of 8 um leave every cell inside within the detailed
+# placer's reach of free rows, since global placement and the tree builder
+# also put free cells in them.
+export SHG_FENCE_INSET = 28.0 4.0 8.0
 export POST_GLOBAL_PLACE_TCL = $(SHG_FLOW_DIR)/scripts/scan_stitch.tcl
 export SHG_SCAN_CHAINS = core_clk {32 33 34 35} fab_clk {36}
 export SHG_SYNC_FIRST_STAGE = *meta_q*
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's congestion estimate counts the lanes' blocked layers, so a
+# quarter of its tiles overflow whatever the placement. Congestion is
+# judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100

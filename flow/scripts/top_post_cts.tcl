@@ -1,0 +1,177 @@
+# SCAN ORDER
+source $::env(SHG_FLOW_DIR)/scripts/scan_leaf_order.tcl
+
+# LANE CLOCK TRUNK
+# A binary tree of equal branches from the middle of the lane row: each
+# buffer stands at the midpoint of the lanes it serves, and the last level
+# drives the clock pins of two neighbouring lanes. With equal lanes on an
+# equal pitch every lane pin sees the same wire and load.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster $::env(SHG_TRUNK_BUFFER)]
+set root_net [[$block findBTerm core_clk] getNet]
+
+set lanes {}
+foreach pin $::top_lane_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  lappend lanes [list $x $y $pin]
+}
+set lanes [lsort -integer -index 0 $lanes]
+set trunk_y [expr { [lindex $lanes 0 1] + round(3.0 * $dbu) }]
+set ::trunk_buffers {}
+
+proc trunk_node { block master lanes net y level } {
+  set xs [lmap lane $lanes { lindex $lane 0 }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set index [llength $::trunk_buffers]
+  set buffer [odb::dbInst_create $block $master "clk_trunk_${level}_$index"]
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "clknet_trunk_${level}_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  lappend ::trunk_buffers $buffer
+  if { [llength $lanes] <= 2 } {
+    foreach lane $lanes {
+      [lindex $lane 2] connect $output
+    }
+  } else {
+    set half [expr { [llength $lanes] / 2 }]
+    trunk_node $block $master [lrange $lanes 0 [expr { $half - 1 }]] $output $y [expr { $level + 1 }]
+    trunk_node $block $master [lrange $lanes $half end] $output $y [expr { $level + 1 }]
+  }
+}
+trunk_node $block $trunk_master $lanes $root_net $trunk_y 0
+set trunk_root [lindex $::trunk_buffers 0]
+global_connect
+utl::info FLW 971 "Lane clock trunk of [llength $::trunk_buffers] buffers for [llength $lanes] lanes."
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival, which the SDC finds once
+# the tree exists. Scan enable and test mode stay free, so that shift paths
+# get hold repair too.
+set ::clock_tree_built 1
+source $::env(SHG_TOP_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Lane registers sit behind the lane's own tree, whose insertion delay the
+# slow view gives as its clock-tree path (mean of shortest and longest).
+# Top registers should see the clock when the lane registers do, so
+# buffers go in ahead of the register tree, or ahead of the trunk, until
+# the two differ by less than one buffer.
+proc view_clock_tree_path { library kind } {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+         $text -> value] } {
+    utl::error FLW 972 "No $kind clock tree path in $library."
+  }
+  return $value
+}
+set lane_view $::env(SHG_LANE_VIEWS)/shg_lane_slow.lib
+set lane_insertion [expr { ([view_clock_tree_path $lane_view min] + [view_clock_tree_path $lane_view max]) / 2.0 }]
+
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] != "shg_lane" } {
+    lappend register_pins $pin
+  }
+}
+set lane_pins [lmap lane $lanes { sta::dbITerm_to_pin [lindex $lane 2] }]
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+set step [expr { $::env(SHG_BALANCE_STEP) }]
+set direction 0
+for { set round 0 } { $round < 40 } { incr round } {
+  set lane_arrival [expr { [mean_arrival $lane_pins] + $lane_insertion }]
+  set register_arrival [mean_arrival $register_pins]
+  set difference [expr { $register_arrival - $lane_arrival }]
+  utl::info FLW 973 [format "Balance %2d: lane registers %.1f ps, top registers %.1f ps" \
+    $round $lane_arrival $register_arrival]
+  if { abs($difference) < $step / 2 || ($direction != 0 && $difference * $direction < 0) } {
+    break
+  }
+  if { $direction == 0 } {
+    set direction [expr { $difference > 0 ? 1 : -1 }]
+  }
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] && (($direction > 0) == ([$iterm getInst] == $trunk_root)) } {
+      lappend loads [sta::dbITerm_to_pin $iterm]
+    }
+  }
+  set location [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY]
+  insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $::env(SHG_BALANCE_BUFFER) \
+    -buffer_name "clk_balance_$round" -net_name "clknet_balance_$round" \
+    -location [list [expr { [lindex $location 1] / double($dbu) }] [expr { [lindex $location 2] / double($dbu) }]]
+  [[[$block findInst "clk_balance_$round"] findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+if { $round == 40 } {
+  utl::error FLW 974 "Clock balance did not converge."
+}
+
+# PORT BUFFERS
+# An input that reaches a flop or a lane pin without a buffer gets one,
+# because hold repair does not buffer a port's own net.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] != "INPUT" || [$net getSigType] == "CLOCK" } {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if { [string match *DF* [$master getName]] || [$master getName] == "shg_lane" } {
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name "input_[string map {[ _ ] _} [$port getName]]"
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+
+puts "Clock arrival before repair"
+report_clock_latency -clocks core_clk -scenes slow
+report_clock_latency -clocks core_clk -scenes fast
+
+# TIMING REPAIR
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 20
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORT
+foreach pin $lane_pins {
+  puts [format "Lane clock pin %-28s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts [format "Top registers mean %.1f ps, lane registers mean %.1f ps" \
+  [mean_arrival $register_pins] [expr { [mean_arrival $lane_pins] + $lane_insertion }]]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    puts "Worst $side path at $corner"
+    report_checks -path_delay $side -scenes $corner -format end -group_path_count 5
+  }
+}
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign $::env(SHG_FENCE_INSET) inset_x inset_y west_free
+
+# LANES BY INDEX
+set lanes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "shg_lane" } {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    lappend lanes [list $index [$inst getBBox]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set strip_bottom [[lindex $lanes 0 1] yMax]
+set west_edge [[lindex $lanes 0 1] xMin]
+
+# FENCES
+# Each crossbar slice and lane link stands in the strip above its own lane,
+# so that each slice taps the broadcast buses where they pass. The DMA
+# slice, DMA, register file, CDC and reset logic take the west band. The
+# bus stages between lane pairs, the clock buffers and all repair buffers
+# stay free, and the columns between fences leave them room.
+# The boxes are snapped inward to whole sites and rows, which the legalizer
+# and the placement check both need.
+proc make_fence { block name x0 y0 x1 y1 } {
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set x0 [expr { [$core xMin] + $site_width * int(ceil(double($x0 - [$core xMin]) / $site_width)) }]
+  set x1 [expr { [$core xMin] + $site_width * int(floor(double($x1 - [$core xMin]) / $site_width)) }]
+  set y0 [expr { [$core yMin] + $row_height * int(ceil(double($y0 - [$core yMin]) / $row_height)) }]
+  set y1 [expr { [$core yMin] + $row_height * int(floor(double($y1 - [$core yMin]) / $row_height)) }]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  return [odb::dbGroup_create $region $name]
+}
+
+set inset_x [expr { round($inset_x * $dbu) }]
+set inset_y [expr { round($inset_y * $dbu) }]
+set groups {}
+foreach lane $lanes {
+  lassign $lane index box
+  set group [make_fence $block "lane_strip_$index" \
+    [expr { [$box xMin] + $inset_x }] [expr { $strip_bottom + $inset_y }] \
+    [expr { [$box xMax] - $inset_x }] [expr { [$core yMax] - $inset_y }]]
+  lappend groups [list $group [list "u_xbar/g_port\\\[$index\\\]" "g_link\\\[$index\\\]"]]
+}
+set group [make_fence $block "west_band" \
+  [expr { [$core xMin] + round(1.0 * $dbu) }] [expr { [$core yMin] + $inset_y }] \
+  [expr { $west_edge - round($west_free * $dbu) }] [expr { [$core yMax] - $inset_y }]]
+lappend groups [list $group [list {u_xbar/g_port\[8\]} u_dma/ u_regs/ u_cfg_fab/ u_cfg_core/ \
+  u_route/ u_core_reset_]]
+
+# MEMBERS
+# Instance names keep the netlist's escapes, which the patterns leave out.
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach entry $groups {
+    lassign $entry group patterns
+    foreach pattern $patterns {
+      if { [regexp "^$pattern" $name] } {
+        $group addInst $inst
+        dict incr counts [$group getName]
+        break
+      }
+    }
+  }
+}
+foreach entry $groups {
+  set name [[lindex $entry 0] getName]
+  if { ![dict exists $counts $name] } {
+    utl::error FLW 951 "Fence $name has no cell."
+  }
+  utl::info FLW 952 [format "Fence %-12s %6d cells" $name [dict get $counts $name]]
+}

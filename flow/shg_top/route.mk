@@ -1,0 +1,34 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The register tree is built with the lane clock pins taken off. The lanes
+# then get their own balanced trunk, and the two are matched by buffers at
+# their roots before timing repair on the sign-off SDC.
+export PRE_CTS_TCL = $(SHG_FLOW_DIR)/scripts/top_cts_prepare.tcl
+export POST_CTS_TCL = $(SHG_FLOW_DIR)/scripts/top_post_cts.tcl
+export SHG_TOP_SDC = $(SHG_SDC)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30
+export SHG_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export SHG_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export SHG_BALANCE_STEP = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 4
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/lane_route_layers.tcl
+export SHG_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISHING
+# The kit's bank view has no layout, so the lanes' bank cells stay empty.
+export GDS_ALLOW_EMPTY = fakeram.*
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis, so they get the extraction rules' values first.
+export PRE_FINAL_REPORT_TCL = $(SHG_FLOW_DIR)/scripts/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(SHG_FLOW_DIR)/scripts/lane_final_timing.tcl
