@@ -113,7 +113,7 @@ both, shift    10 ns       every scan chain                   100 MHz
 
 Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
 
-At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, the last level driving two neighbouring lanes. With equal lanes on an equal pitch every lane pin sees the same wire and load. The lane's own tree is taken from its slow timing view (the mean of its shortest and longest clock-tree path), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. A flat timing script checks the skew across the boundary.
+At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, the last level driving two neighbouring lanes. With equal lanes on an equal pitch every lane pin sees the same wire and load. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. A flat timing script checks the skew across the boundary.
 
 The crossing between ``core_clk`` and ``fab_clk`` is bounded by ``set_max_delay`` without clock latency, one ``core_clk`` period, and its hold check is removed, because the synchronizers and the held copy make the exact arrival irrelevant within that bound.
 
@@ -134,7 +134,7 @@ Top
 
 The top is about 860 x 218 um, close to 4:1. The lanes stand in a row about 6 um above the south edge, 8 um apart, which keeps the channels under the limit of 10 um. The band below them holds the top's port buffers, so each processor pin runs straight up to its lane pin, and one pin-order file sets the order at both levels. The DMA ports and the DMA slice take the west end. The strip above the lanes, about 70 um deep, holds the crossbar slices above their lanes and the register file and CDC at the west end. Its depth is set by the 1,190 bus wires that cross its centre on M2, M4 and M6. AHB, clock, reset and test pins are on the north edge.
 
-Each crossbar slice and lane link is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band. The bus stages between lane pairs, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach.
+Each crossbar slice, lane link and reset stage is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band. The bus stages between lane pairs, the middle stages of the route distribution, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach. The top has no horizontal track over a lane, so the channels between lanes take no cells, and a net between two cells in different channels would have to detour through the strip. The clock tree builder centres its tree on the sinks' bounding box, which the west band stretches to the full height, so every clock buffer that it puts in a channel is moved up into the strip before the tree is balanced.
 
 Signals use M1 to M6 in the lane and M1 to M7 at the top. M8 and M9 carry power only.
 

@@ -55,12 +55,29 @@ lane_view = LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS='$(call lane_view_libs,$(2))' \
 lane-views: lane-final
 	$(call flow_stage,$(LANE_RESULTS)/6_views.hash,$(LANE_VIEWS_INPUTS),$(LANE_RESULTS)/shg_lane_fast.lib,grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_views.sdc && rm -f $(LANE_RESULTS)/shg_lane.lef $(LANE_RESULTS)/shg_lane_*.lib && $(call lane_view,slow,SS) && $(call lane_view,typical,TT) && $(call lane_view,fast,FF))
 
+# CLOCK ARRIVAL
+# The mean arrival at the lane's registers at the slow corner, which the
+# top's clock balance reads.
+LANE_CLOCK_FILE := $(LANE_RESULTS)/6_clock_arrival.txt
+LANE_CLOCK_INPUTS = $(LANE_ROUTE_CONFIG) FINISHING \
+  -stamp $(LANE_RESULTS)/6_views.hash -file $(LANE_SCRIPTS)/lane_clock_arrival.tcl
+
+.PHONY: lane-clock
+lane-clock: lane-views
+	$(call flow_stage,$(LANE_RESULTS)/6_clock_arrival.hash,$(LANE_CLOCK_INPUTS),$(LANE_CLOCK_FILE),LANE_VIEW_LIBS='$(call lane_view_libs,SS)' \
+	  LANE_VIEW_DB=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SDC=$(LANE_RESULTS)/6_views.sdc \
+	  LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) \
+	  openroad -exit -no_init -no_splash -threads 2 $(LANE_SCRIPTS)/lane_clock_arrival.tcl)
+
 # SIGN-OFF
+# Each run adds its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+
 # The banks are judged on a copy of their view without power tables, to
 # which sign-off adds the fixed power of each bank.
 lane-signoff: lane-final
 	tclsh $(LANE_SCRIPTS)/lane_sram_view.tcl $(LANE_LIBRARY_DIR)/fakeram_256x64.lib $(LANE_RESULTS)/fakeram_256x64.lib
-	$(SIGNOFF) run signoff/shg_lane.toml --out build/signoff/shg_lane
+	$(SIGNOFF) run signoff/shg_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shg_lane
 
 # TOP FROM CLOCK TREE TO GDS
 TOP_ROUTE_CONFIG := $(FLOW_ROOT)/flow/shg_top/route.mk
@@ -68,9 +85,10 @@ TOP_ROUTE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 
 TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "CLOCK TREE" \
-  -stamp $(TOP_RESULTS)/3_place.hash -file $(TOP_SDC) \
+  -stamp $(TOP_RESULTS)/3_place.hash -stamp $(LANE_RESULTS)/6_clock_arrival.hash -file $(TOP_SDC) \
   -file $(LANE_SCRIPTS)/top_cts_prepare.tcl -file $(LANE_SCRIPTS)/top_post_cts.tcl \
-  -file $(LANE_SCRIPTS)/scan_leaf_order.tcl -file $(LANE_SCRIPTS)/netlist_edit.tcl
+  -file $(LANE_SCRIPTS)/scan_unbuffer.tcl -file $(LANE_SCRIPTS)/scan_leaf_order.tcl \
+  -file $(LANE_SCRIPTS)/netlist_edit.tcl
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
@@ -81,7 +99,7 @@ TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.has
   -stamp $(LANE_RESULTS)/6_final_gds.hash
 
 .PHONY: top-cts top-grt top-route top-final top-bumps top-signoff
-top-cts: top-place
+top-cts: top-place lane-clock
 	$(call flow_stage,$(TOP_RESULTS)/4_cts.hash,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,$(call keep_placed_chains,$(TOP_RESULTS)) && $(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 top-grt: top-cts
@@ -107,4 +125,4 @@ top-bumps: top-floorplan
 	  { echo "signoff/shg_top.power.toml differs from the grid: copy build/bumps/shg_top.power.toml"; exit 1; }
 
 top-signoff: top-final lane-views top-bumps
-	$(SIGNOFF) run signoff/shg_top.toml --out build/signoff/shg_top
+	$(SIGNOFF) run signoff/shg_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shg_top

@@ -76,3 +76,34 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 2 router markers (M4 spacing at the stacked banks)
      - 
      - ``lane_cts_route.rst``
+   * - 7
+     - shg_lane
+     - floorplan to detailed route, banks 2.16 um apart, chains ordered by leaf after the tree
+     - 0 (worst +0.2 at global route)
+     - 0
+     - repaired, 3,385 + 337 hold buffers
+     - 0 on every layer
+     - 0 router markers
+     - 
+     - ``lane_signoff.rst``
+   * - 8
+     - shg_lane
+     - fill, final report, GDS, views for SS, TT and FF
+     - 0 (worst +9.3)
+     - 0
+     - +0.2
+     - 
+     - 
+     - 3,739 um2 cells, 55% of the core with the banks
+     - ``lane_signoff.rst``
+   * - 9
+     - shg_lane
+     - ``signoff run``, every check
+     - +6.3 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 
+     - DRC and LVS pass
+     - 3,696 um2 cells
+     - ``lane_signoff.rst``: fails ir, electrical, rtl
+

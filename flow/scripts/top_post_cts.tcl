@@ -1,4 +1,5 @@
 # SCAN ORDER
+source $::env(SHG_FLOW_DIR)/scripts/scan_unbuffer.tcl
 source $::env(SHG_FLOW_DIR)/scripts/scan_leaf_order.tcl
 
 # LANE CLOCK TRUNK
@@ -43,6 +44,40 @@ proc trunk_node { block master lanes net y level } {
     trunk_node $block $master [lrange $lanes $half end] $output $y [expr { $level + 1 }]
   }
 }
+# CLOCK BUFFERS OUT OF THE CHANNELS
+# The tree builder centres its tree on the sinks' bounding box, which the
+# west band stretches to the full height. Its middle levels stood in the
+# channels between lanes at half height, and their nets crossed the lanes,
+# where the top has no horizontal track, so that global routing overflowed
+# on them alone. Every clock buffer in a channel below the strip moves up
+# into the strip, and the legalizer places it there.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "shg_lane" } {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set first_x [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box xMin }]]
+set last_x [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box xMax }]]
+set lane_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]
+set strip_y [expr { [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]] + round(2.0 * $dbu) }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" || [$output getSigType] != "CLOCK" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $x > $first_x && $x < $last_x && $y > $lane_bottom && $y < $strip_y } {
+    $inst setLocation $x $strip_y
+    incr moved
+  }
+}
+utl::info FLW 974 "Moved $moved clock buffers from the channels into the strip."
+
 trunk_node $block $trunk_master $lanes $root_net $trunk_y 0
 set trunk_root [lindex $::trunk_buffers 0]
 global_connect
@@ -59,23 +94,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# Lane registers sit behind the lane's own tree, whose insertion delay the
-# slow view gives as its clock-tree path (mean of shortest and longest).
-# Top registers should see the clock when the lane registers do, so
-# buffers go in ahead of the register tree, or ahead of the trunk, until
-# the two differ by less than one buffer.
-proc view_clock_tree_path { library kind } {
-  set file [open $library]
-  set text [read $file]
-  close $file
-  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-         $text -> value] } {
-    utl::error FLW 972 "No $kind clock tree path in $library."
-  }
-  return $value
+# Lane registers sit behind the lane's own tree, whose mean arrival the
+# lane's final stage measures. Top registers should see the clock when the
+# lane registers do, so buffers go in ahead of the register tree, or ahead
+# of the trunk, until the two differ by less than one buffer.
+set file [open $::env(SHG_LANE_CLOCK_FILE)]
+set lane_insertion [string trim [read $file]]
+close $file
+if { ![string is double -strict $lane_insertion] } {
+  utl::error FLW 972 "No clock arrival in $::env(SHG_LANE_CLOCK_FILE)."
 }
-set lane_view $::env(SHG_LANE_VIEWS)/shg_lane_slow.lib
-set lane_insertion [expr { ([view_clock_tree_path $lane_view min] + [view_clock_tree_path $lane_view max]) / 2.0 }]
 
 set register_pins {}
 foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
@@ -83,7 +111,10 @@ foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_p
     lappend register_pins $pin
   }
 }
-set lane_pins [lmap lane $lanes { sta::dbITerm_to_pin [lindex $lane 2] }]
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set lane_pins [lmap lane $lanes { iterm_pin [lindex $lane 2] }]
 
 proc mean_arrival { pins } {
   set sum 0.0
@@ -94,6 +125,7 @@ proc mean_arrival { pins } {
 }
 
 set step [expr { $::env(SHG_BALANCE_STEP) }]
+set trunk_entry $trunk_root
 set direction 0
 for { set round 0 } { $round < 40 } { incr round } {
   set lane_arrival [expr { [mean_arrival $lane_pins] + $lane_insertion }]
@@ -107,21 +139,26 @@ for { set round 0 } { $round < 40 } { incr round } {
   if { $direction == 0 } {
     set direction [expr { $difference > 0 ? 1 : -1 }]
   }
-  set loads {}
+  set iterms {}
   foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] && (($direction > 0) == ([$iterm getInst] == $trunk_root)) } {
-      lappend loads [sta::dbITerm_to_pin $iterm]
+    if { [$iterm isInputSignal] && (($direction > 0) == ([$iterm getInst] == $trunk_entry)) } {
+      lappend iterms $iterm
     }
   }
-  set location [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY]
-  insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $::env(SHG_BALANCE_BUFFER) \
-    -buffer_name "clk_balance_$round" -net_name "clknet_balance_$round" \
+  set location [[lindex $iterms 0] getAvgXY]
+  insert_buffer -net [$root_net getName] -load_pins [lmap iterm $iterms { iterm_pin $iterm }] \
+    -buffer_cell $::env(SHG_BALANCE_BUFFER) -buffer_name "clk_balance_$round" \
+    -net_name "clknet_balance_$round" \
     -location [list [expr { [lindex $location 1] / double($dbu) }] [expr { [lindex $location 2] / double($dbu) }]]
-  [[[$block findInst "clk_balance_$round"] findITerm Y] getNet] setSigType CLOCK
+  set new_net [[lindex $iterms 0] getNet]
+  $new_net setSigType CLOCK
+  if { $direction > 0 } {
+    set trunk_entry [[$new_net getFirstOutput] getInst]
+  }
   estimate_parasitics -placement
 }
 if { $round == 40 } {
-  utl::error FLW 974 "Clock balance did not converge."
+  utl::error FLW 975 "Clock balance did not converge."
 }
 
 # PORT BUFFERS

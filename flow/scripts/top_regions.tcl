@@ -16,11 +16,12 @@ set strip_bottom [[lindex $lanes 0 1] yMax]
 set west_edge [[lindex $lanes 0 1] xMin]
 
 # FENCES
-# Each crossbar slice and lane link stands in the strip above its own lane,
-# so that each slice taps the broadcast buses where they pass. The DMA
-# slice, DMA, register file, CDC and reset logic take the west band. The
-# bus stages between lane pairs, the clock buffers and all repair buffers
-# stay free, and the columns between fences leave them room.
+# Each crossbar slice, lane link and reset stage stands in the strip above
+# its own lane, so that each slice taps the broadcast buses where they pass.
+# The DMA slice, DMA, register file, CDC and reset synchronizer take the
+# west band. The middle stages of the route distribution, the bus stages
+# between lane pairs, the clock buffers and all repair buffers stay free,
+# and the columns between fences leave them room.
 # The boxes are snapped inward to whole sites and rows, which the legalizer
 # and the placement check both need.
 proc make_fence { block name x0 y0 x1 y1 } {
@@ -46,13 +47,26 @@ foreach lane $lanes {
   set group [make_fence $block "lane_strip_$index" \
     [expr { [$box xMin] + $inset_x }] [expr { $strip_bottom + $inset_y }] \
     [expr { [$box xMax] - $inset_x }] [expr { [$core yMax] - $inset_y }]]
-  lappend groups [list $group [list "u_xbar/g_port\\\[$index\\\]" "g_link\\\[$index\\\]"]]
+  lappend groups [list $group [list "u_xbar/g_port\\\[$index\\\]\\.g_on\\.u_slice/" "g_link\\\[$index\\\]" \
+    "u_core_reset_tree/g_site\\\[$index\\\]"]]
 }
 set group [make_fence $block "west_band" \
   [expr { [$core xMin] + round(1.0 * $dbu) }] [expr { [$core yMin] + $inset_y }] \
   [expr { $west_edge - round($west_free * $dbu) }] [expr { [$core yMax] - $inset_y }]]
-lappend groups [list $group [list {u_xbar/g_port\[8\]} u_dma/ u_regs/ u_cfg_fab/ u_cfg_core/ \
-  u_route/ u_core_reset_]]
+lappend groups [list $group [list {u_xbar/g_port\[8\]\.g_on\.u_slice/} u_dma/ u_regs/ u_cfg_fab/ \
+  u_cfg_core/ u_route/ u_core_reset_sync/ {u_core_reset_tree/g_site\[8\]}]]
+
+# CHANNELS
+# The top has no horizontal track over a lane, so a cell in a channel
+# between two lanes, below the strip, joins its neighbours only by a detour
+# through the strip. Repair buffers and free cells put there left global
+# routing with overflow, so the channels take no cells.
+set ordered [lsort -integer -index 0 [lmap lane $lanes { list [[lindex $lane 1] xMin] [lindex $lane 1] }]]
+for { set i 1 } { $i < [llength $ordered] } { incr i } {
+  set west [lindex $ordered [expr { $i - 1 }] 1]
+  set east [lindex $ordered $i 1]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]
+}
 
 # MEMBERS
 # Instance names keep the netlist's escapes, which the patterns leave out.

@@ -7,9 +7,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(SHG_FLOW_DIR)/scripts/top_cts_prepare.tcl
 export POST_CTS_TCL = $(SHG_FLOW_DIR)/scripts/top_post_cts.tcl
 export SHG_TOP_SDC = $(SHG_SDC)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Tree buffers are kept off the lanes, where the legalizer moved them far
+# enough that repair added wire buffers, and gated branches keep the level
+# count of the rest. Without both, the strip's registers spread over 315 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -balance_levels \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30
+export SHG_LANE_CLOCK_FILE = $(SHG_LANE_VIEWS)/6_clock_arrival.txt
 export SHG_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export SHG_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export SHG_BALANCE_STEP = 20
