@@ -239,3 +239,8 @@ Verification
 * Two Murphi models of the line-buffer protocol (``murphi/``, run by ``make model``): the messages between write-back, crossbar credits, the consumer's writer and scoreboard, and the scoreboard pipeline cycle by cycle.
 * A lane bench and a top bench written from ``interface.rst``. Each has a sustained workload that prints ``sheet_cycles`` and a run without bank contention that prints ``load_latency``, and runs for each reset alone in mid-traffic and for the review findings.
 * Own scripts for what ``signoff`` does not measure: scan shift through every chain, a four-state reset simulation, flat timing, utilization, SLVT share, channel width, outline ratio, pin order and sides.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9c19ad8, the last commit that changed ``rtl/``. Both levels were synthesized, routed and judged by ``signoff`` from that RTL. From this point an RTL change needs a reason from a report, a review finding or a failing test, and its commit says which. Coverage of lines and branches (at least 90%) runs in CI at both levels.

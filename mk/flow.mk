@@ -108,7 +108,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) "DESIGN FLOORPLAN" \
 TOP_GPL_INPUTS = $(TOP_CONFIG) "DESIGN PLACEMENT" \
   -stamp $(TOP_RESULTS)/2_floorplan.hash \
   -file $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl -file $(FLOW_ROOT)/flow/scripts/netlist_edit.tcl \
-  -file $(FLOW_ROOT)/flow/scripts/top_regions.tcl
+  -file $(FLOW_ROOT)/flow/scripts/top_regions.tcl -file $(FLOW_ROOT)/flow/scripts/top_post_gpl.tcl
 TOP_PLACE_INPUTS = $(TOP_CONFIG) "DESIGN PLACEMENT" \
   -stamp $(TOP_RESULTS)/3_3_place_gp.hash
 

@@ -90,7 +90,8 @@ TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "CLOCK TREE" \
   -file $(LANE_SCRIPTS)/scan_unbuffer.tcl -file $(LANE_SCRIPTS)/scan_leaf_order.tcl \
   -file $(LANE_SCRIPTS)/netlist_edit.tcl
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
-  -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl
+  -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl \
+  -file $(LANE_SCRIPTS)/top_pre_grt.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
   -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \

@@ -56,18 +56,6 @@ set group [make_fence $block "west_band" \
 lappend groups [list $group [list {u_xbar/g_port\[8\]\.g_on\.u_slice/} u_dma/ u_regs/ u_cfg_fab/ \
   u_cfg_core/ u_route/ u_core_reset_sync/ {u_core_reset_tree/g_site\[8\]}]]
 
-# CHANNELS
-# The top has no horizontal track over a lane, so a cell in a channel
-# between two lanes, below the strip, joins its neighbours only by a detour
-# through the strip. Repair buffers and free cells put there left global
-# routing with overflow, so the channels take no cells.
-set ordered [lsort -integer -index 0 [lmap lane $lanes { list [[lindex $lane 1] xMin] [lindex $lane 1] }]]
-for { set i 1 } { $i < [llength $ordered] } { incr i } {
-  set west [lindex $ordered [expr { $i - 1 }] 1]
-  set east [lindex $ordered $i 1]
-  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]
-}
-
 # MEMBERS
 # Instance names keep the netlist's escapes, which the patterns leave out.
 set counts [dict create]

@@ -75,7 +75,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHG_FLOW_DIR)/scripts/top_regions.tcl
 # placer's reach of free rows, since global placement and the tree builder
 # also put free cells in them.
 export SHG_FENCE_INSET = 28.0 4.0 8.0
-export POST_GLOBAL_PLACE_TCL = $(SHG_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SHG_FLOW_DIR)/scripts/top_post_gpl.tcl
 export SHG_SCAN_CHAINS = core_clk {32 33 34 35} fab_clk {36}
 export SHG_SYNC_FIRST_STAGE = *meta_q*
 export PLACE_DENSITY = 0.60

@@ -23,7 +23,7 @@ export HOLD_SLACK_MARGIN = 4
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/lane_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/top_pre_grt.tcl
 export SHG_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1

@@ -2,36 +2,42 @@
 
 Richelieu-SHG is the sheet-generator complex of the camera image processor. It feeds and drains the eight stencil processors: each lane partition (`shg_lane`) buffers a 64-pixel strip in four 256x64 SRAM banks, cuts it into overlapping 20x20 sheets for its processor and sends the 16x16 results on. The top level (`shg_top`) holds the AHB-Lite register file on the fabric clock, the 128-bit DMA stream ports and a 9x9 result crossbar. The target is ASAP7 at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed lane](runs/shg_lane_placed.png)
+![Routed lane](runs/shg_lane_routed.png)
 
-The picture shows the placed lane (96 x 132 um): the four SRAMs in two columns in the north, logic in the centre channel and the south band, processor pins on the south edge.
+The picture shows the routed lane (96 x 132 um): the four SRAMs in two columns in the north, 2.16 um apart, logic in the centre channel and the south band, processor pins on the south edge.
 
 ## Status
 
-The RTL, both benches, the reference model, the protocol models and the constraints are complete, and both levels are placed on their floorplans. The lane has a designed clock tree and a clean global route, and its detailed routing was still running at the end of the last session. No database is routed yet, so the design is not signed off: `signoff` has judged only the function, lock, design and early constraint checks, and all of those pass, so `signoff/pending` has no rows yet. Every figure below names the run that made it.
+Both levels go from RTL to GDS with `make`, and `signoff` has judged each with every check, however dirty. The design is not signed off: `SIGNOFF PASS` has not been given at either level, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 9c19ad8 (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per 16x16 result sheet, lane | at most 64 | 49 | lane bench `workload`, `signoff --only bench` |
+| cycles per 16x16 result sheet, lane | at most 64 | 49 | lane sign-off run, `bench` |
 | cycles per sheet, eight lanes from the DMA | at most 64 | 48.3 | top bench `workload`, `signoff --only bench` |
-| load request to first beat | at most 12 | 9 | lane and top bench `latency` |
-| lane setup slack at SS after placement (ideal clock) | WNS at least -45 ps | +53.7 ps | `runs/lane_place.rst` |
-| partition utilization | 52% | 51.8% planned, 50.6% placed | `runs/lane_place.rst` |
+| load request to first beat | at most 12 | 9 | lane sign-off run, top bench `latency` |
+| lane setup slack at SS, func and shift | at least 0 | +6.3 ps | lane sign-off run (`runs/lane_signoff.rst`) |
+| lane hold slack at FF | at least 0 | +1.6 ps | lane sign-off run |
+| lane static IR drop | 0.4% per rail (lane share of 2%) | 0.88% VSS, 0.68% VDD (miss) | lane sign-off run |
+| lane slew | 0.32 ns | 0.34 ns on 26 pins (miss) | lane sign-off run |
+| lane DRC, LVS, routing | clean | pass | lane sign-off run |
+| partition utilization | 52% | 50.6% placed, 55% routed with hold and clock buffers | `runs/lane_place.rst`, `runs/lane_signoff.rst` |
+| SLVT share | at most 25% | lane 18.6% of routed cells, TOP_SLVT | `make lane-targets`, `make top-targets` |
 | top outline | about 4:1 | 862 x 210 um, 4.12:1 | `runs/top_place.rst` |
 | channels between lanes | at most 10 um | 8.4 um | `runs/top_place.rst` |
-| SLVT share | at most 25% | lane 21.9%, top 18.1% of placed cells | `runs/lane_place.rst`, `runs/top_place.rst` |
-| lane instances | 23,000 planned, 46,000 limit | 21,247 at synthesis, 20,782 placed | `runs/synth_counts.txt`, `runs/lane_place.rst` |
-| top instances besides the lanes | 14,000 planned, 28,000 limit | 33,721 at synthesis (within the size check's 1.5 times) | `runs/top_place.rst` |
-| top setup slack at SS after placement | met at sign-off | -244.9 ps, not meaningful yet (lane views before its clock tree) | `runs/top_place.rst` |
-| static IR drop | 2% per rail (0.4% lane, 1.6% top) | not run | |
-| timing in every mode with parasitics, DRC, LVS | signoff | not run | |
+| lane instances | 23,000 planned, 46,000 limit | 21,209 at synthesis, 27,011 routed | lane sign-off run |
+| top instances besides the lanes | 14,000 planned, 28,000 limit | TOP_CELLS | TOP_RUN |
+| top setup slack at SS | at least 0 | TOP_SETUP | TOP_RUN |
+| top hold slack at FF | at least 0 | TOP_HOLD | TOP_RUN |
+| top static IR drop | 1.6% per rail | TOP_IR | TOP_RUN |
+| timing flat across the hierarchy | at least 0 | TOP_FLAT | `make flat-timing` |
 
-Known weak points, each also in `doc/design_review.rst` or `runs/`:
+Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
+- The lane's M5 and M6 straps are too thin over the banks: the drop is about twice the lane's share.
+- The top's clock tree reaches the DMA in the west band about 190 ps after the mean of the strip, so the DMA's input paths carry hold buffers and miss setup. TOP_DMA
+- Sign-off's `rtl` check reports 71 scoreboard registers of the lane as differing from the RTL; equivalence between the synthesized and final netlists passes and the bench passes on the final netlist. RTL_NOTE
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites; at the top a reset release one cycle later, inside the contract's bound of 8 cycles.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
-- The 4,922 hold buffers of the lane's clock-tree run sit on scan inputs; the chains are to be ordered by clock-tree leaf.
-- The top's crossbar logic gathers over the middle lanes and a quarter of the top's placement tiles overflow; the slices need regions above their lanes.
 - Timing of the SRAMs rests on the kit's single typical view with a 10% derate, so every figure that depends on it is an estimate.
 
 ## Building and testing
