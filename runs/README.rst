@@ -106,4 +106,24 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - DRC and LVS pass
      - 3,696 um2 cells
      - ``lane_signoff.rst``: fails ir, electrical, rtl
+   * - 10
+     - shg_top
+     - placement with fences, clock tree with the lane trunk and balance
+     - -90.1
+     - -924
+     - +2.4 after 4,129 hold buffers
+     - 
+     - 
+     - 51,656 cells after the tree
+     - ``top_route.rst``
+   * - 11
+     - shg_top
+     - global route, layers derated by 15%
+     - see ``top_route.rst``
+     - 
+     - 
+     - 0 on every layer (26.8% of resources)
+     - 
+     - 
+     - ``top_route.rst``
 

@@ -46,6 +46,6 @@ Setup (+6.3 ps) and hold (+1.6 ps) pass in both modes at every corner with extra
 
 - ``ir``: the static drop is 0.88% on VSS and 0.68% on VDD against the lane's share of 0.4%, worst at the north edge between the banks (a bank clock buffer at (75.3, 129.1) and a hold buffer at (20.2, 129.3)). The lane's M5 and M6 straps (0.12 and 0.288 um every 5.4 um) are too thin for the banks' 3 mW each, fed only from the M6 pins. The fix is a denser or wider strap pair over the bank region, which reruns the lane from the floorplan.
 - ``electrical``: 14 to 26 pins exceed the 0.32 ns slew limit by up to 20 ps, all loads of a few buffered high-fanout nets in the line buffer (``u_linebuf/net3400`` and its neighbours, 0.34 ns at FF), and ``scan_out[1]`` to ``scan_out[3]`` reach their last flop without a port buffer. The chain stitch connects each ``scan_out`` straight to its last flop, because the flow's port buffering skips these outputs, which the RTL ties low. Sign-off flags three of the four; the fourth was not looked into. Both are for an ECO on the routed lane: the repair of those nets, and an output buffer on each scan output.
-- ``rtl``: 71 of 4,894 registers are reported as differing from the RTL, all in the scoreboard (``written_q[1]`` to ``written_q[3]`` and ``rows_ready``), while 45 registers of the netlist, also ``written_q``, have no partner. Equivalence of the synthesized and final netlists passes, and the bench passes on the final netlist, so the difference lies between the RTL and the synthesized netlist or in how the register names of the two-dimensional ``written_q`` array are matched. It is listed in ``signoff/pending`` until the cause is settled.
+- ``rtl``: 71 of 4,894 registers are reported as differing from the RTL: 49 in the scoreboard (``written_q[1]`` to ``written_q[3]`` and ``rows_ready``) and 22 in the load network reported as unmatched. The cause is naming, not function. Synthesis infers the scoreboard's ``logic [15:0] written_q [16]`` as a memory and merges its four read ports, so the netlist's flops are named ``written_q[slot][segment*16+row]`` (4 x 64), while the RTL's are ``written_q[cell][row]`` (16 x 16). Only ``written_q[0]`` means the same on both sides. With the right pairing, a separate ``equiv_induct`` run in Yosys proves all 305 points of the scoreboard, and random simulation from reset (16 seeds of 20,000 cycles) finds no difference. In the load network, synthesis turned register bits that are always loaded with constants (``sheet_row0[3:0]``, ``gen_row_base[1:0]``) into constants and merged others; simulation from reset finds no difference there either, but no proof was completed. The fix is to declare ``written_q`` as a packed array, which synthesis does not infer as a memory (tried on a copy: every point then proves by name). It is an RTL change with this report as its reason, and reruns the lane.
 
 Not run: the ECO for the slew and scan-output misses, a new power grid for the drop.

@@ -31,3 +31,22 @@ Global routing
 --------------
 
 The first global routes overflowed on a handful of nets and stopped converging. Every overflow lay over a lane, where the top has no horizontal track: the tree builder had put the middle levels of its tree in the channels between lanes at half height, since the west band stretches the sinks' bounding box to the full height, and repair had put buffers in the channels beside the west band's cells. Those nets could only reach each other across a lane. Clock buffers in the channels now move up into the strip after the tree, and any cell there moves up before global routing (``top_post_gpl.tcl``, ``top_pre_grt.tcl``). Hard blockages over the channels were tried first: the placer diverged (``GPL-0305``) and the blockages covered the channels' taps and end caps.
+
+With every layer held back by a quarter (as in the lane), about 40 places in the strip stayed 1 to 3 tracks over after five extra passes, each of about two minutes. Held back by 15%, the global route converged::
+
+    Total         13414770       3588666           26.75%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2271403 um
+
+The flow's repair with global-route parasitics then worked through the top's nets at about 300 a minute and was stopped after 15 minutes. It is skipped at the top (``SKIP_INCREMENTAL_REPAIR``): the top is repaired after its tree, and the remaining misses go to an ECO on the routed database.
+
+Results after the clock tree (``4_1_cts.log``)::
+
+    Top registers mean 589.9 ps, lane registers mean 600.0 ps
+    [INFO RSZ-0032] Inserted 4129 hold buffers.
+    tns max -923.69
+    worst slack max -90.11
+    worst slack min 2.44
+
+The top has 51,656 standard cells after the tree (33,762 at synthesis), 14.8% of them SLVT.
+
+Not run yet: detailed routing, fill, the final report with its drop analysis, GDS, ``signoff run signoff/shg_top.toml``, flat timing, the routed-top targets and the scan shift on the routed top. The DMA's late clock is the first thing to fix, by a clock entry for the west band of its own or by taking its leaf buffers from a higher level of the tree.

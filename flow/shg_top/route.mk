@@ -24,7 +24,14 @@ export HOLD_SLACK_MARGIN = 4
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/top_pre_grt.tcl
-export SHG_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# With a quarter of every layer held back, about 40 places in the strip
+# stayed 1 to 3 tracks over after five extra passes and kept the global
+# router going.
+export SHG_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# Repair with global-route parasitics worked through the top's nets at
+# about 300 a minute, over two hours for the whole top, so the top is
+# repaired after its tree and by ECO after detailed routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -8,7 +8,7 @@ The picture shows the routed lane (96 x 132 um): the four SRAMs in two columns i
 
 ## Status
 
-Both levels go from RTL to GDS with `make`, and `signoff` has judged each with every check, however dirty. The design is not signed off: `SIGNOFF PASS` has not been given at either level, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 9c19ad8 (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
+The lane goes from RTL to GDS with `make` and `signoff` has judged it with every check. The top is placed, has its clock tree and a global route without overflow, and its detailed routing, GDS and sign-off run are still to come. The design is not signed off: `SIGNOFF PASS` has not been given at either level, and every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 9c19ad8 (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,21 +21,21 @@ Both levels go from RTL to GDS with `make`, and `signoff` has judged each with e
 | lane slew | 0.32 ns | 0.34 ns on 26 pins (miss) | lane sign-off run |
 | lane DRC, LVS, routing | clean | pass | lane sign-off run |
 | partition utilization | 52% | 50.6% placed, 55% routed with hold and clock buffers | `runs/lane_place.rst`, `runs/lane_signoff.rst` |
-| SLVT share | at most 25% | lane 18.6% of routed cells, TOP_SLVT | `make lane-targets`, `make top-targets` |
+| SLVT share | at most 25% | lane 18.6% of routed cells, top 14.8% after the clock tree | `make lane-targets`, top run 10 (`runs/top_route.rst`) |
 | top outline | about 4:1 | 862 x 210 um, 4.12:1 | `runs/top_place.rst` |
 | channels between lanes | at most 10 um | 8.4 um | `runs/top_place.rst` |
 | lane instances | 23,000 planned, 46,000 limit | 21,209 at synthesis, 27,011 routed | lane sign-off run |
-| top instances besides the lanes | 14,000 planned, 28,000 limit | TOP_CELLS | TOP_RUN |
-| top setup slack at SS | at least 0 | TOP_SETUP | TOP_RUN |
-| top hold slack at FF | at least 0 | TOP_HOLD | TOP_RUN |
-| top static IR drop | 1.6% per rail | TOP_IR | TOP_RUN |
-| timing flat across the hierarchy | at least 0 | TOP_FLAT | `make flat-timing` |
+| top instances besides the lanes | 14,000 planned, 28,000 limit | 33,762 at synthesis (within the size check's 1.5 times), 51,656 after the clock tree with 3,500 port and 4,129 hold buffers | top run 10 |
+| top setup slack at SS | at least 0 | -90 ps after the clock tree, on the DMA's input paths (miss) | top run 10 |
+| top hold slack at FF | at least 0 | +2.4 ps after the clock tree | top run 10 |
+| top static IR drop | 1.6% per rail | not run: the top is not routed | |
+| timing flat across the hierarchy | at least 0 | not run: the top is not routed | `make flat-timing` |
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
 - The lane's M5 and M6 straps are too thin over the banks: the drop is about twice the lane's share.
-- The top's clock tree reaches the DMA in the west band about 190 ps after the mean of the strip, so the DMA's input paths carry hold buffers and miss setup. TOP_DMA
-- Sign-off's `rtl` check reports 71 scoreboard registers of the lane as differing from the RTL; equivalence between the synthesized and final netlists passes and the bench passes on the final netlist. RTL_NOTE
+- The top's clock tree reaches the DMA in the west band about 190 ps after the mean of the strip, so the DMA's input paths carry hold buffers and miss setup. The fix is for the next run of the top's clock tree.
+- Sign-off's `rtl` check reports 71 scoreboard registers of the lane as differing from the RTL; equivalence between the synthesized and final netlists passes and the bench passes on the final netlist. The cause is naming: synthesis infers the scoreboard's flag array as a memory and reshapes it, and a separate proof with the right pairing passes (`runs/lane_signoff.rst`). Declaring the array packed removes it.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites; at the top a reset release one cycle later, inside the contract's bound of 8 cycles.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
 - Timing of the SRAMs rests on the kit's single typical view with a 10% derate, so every figure that depends on it is an estimate.
@@ -44,13 +44,25 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 
 The test command is `.ci/run`, which runs `make ci`:
 
-- `signoff run` of `lock`, `design`, `bench` and `mutants` at both levels;
+- `signoff run` of `lock`, `design`, `bench`, `mutants` and `coverage` at both levels;
 - the lane flow through global placement, held to its constraints, macros and supplies (`flow-check`);
-- `signoff run --early` on the placed lane and on the synthesized top;
+- `signoff run --early` on the placed lane, and on the synthesized top with the placed lane's views;
 - the floorplan and scan check of the placed lane (`floorplan-check`);
 - the reference model's own test and its vectors.
 
-Other targets: `make model` runs the Murphi protocol models (outside CI, about five minutes), `make bench-lane` and `make bench-top` run the benches directly, `make lane-place` and `make top-place` run the flow to placement and `make lane-final lane-views lane-signoff` takes the lane on to GDS, views and its sign-off run, `make reset-xcheck` and `make scan-shift-lane` run our own checks.
+`make signoff` builds every level from a clean checkout to GDS, runs `signoff` at each level and then the project's own checks, and fails if any of them fails. It takes hours and runs outside CI. Its steps also run alone:
+
+| target | what it does |
+|---|---|
+| `make lane-route`, `lane-final`, `lane-views` | the lane's clock tree, routing, fill, GDS and timing views (one corner a session) |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | the same for the top, on the routed lane's views |
+| `make lane-signoff`, `top-signoff` | `signoff run` with every check; figures go to `runs/signoff.csv` |
+| `make top-bumps` | the bump feed points from the top's grid, compared with `signoff/shg_top.power.toml` |
+| `make flat-timing` | the top and all eight lanes timed flat in `sta`, every mode and corner (`flat-timing-fault` shows it failing) |
+| `make lane-targets`, `top-targets` | outline, pins, layers, utilization, SLVT share and chains on the routed databases (`targets-fault`) |
+| `make scan-shift-lane`, `scan-shift-top` | scan shift simulation through every chain of the routed netlists (`scan-shift-lane-fault`) |
+| `make reset-xcheck` | four-state simulation in Icarus: no control output unknown after reset (`reset-xcheck-fault`) |
+| `make model` | the Murphi protocol models (rumur, about five minutes) |
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog 13, Python 3 with NumPy, and rumur (Debian package) for `make model`. `build/` holds every result and is not committed.
 
