@@ -186,6 +186,7 @@ module shg_lane_tb;
   int     beat_head = 0;
   int     beat_tail = 0;
   int     credited_through = -1;          // every stored beat up to here has its credit
+  int     job_beats_sent = 0;             // beats of the job stored so far, counted from beat 0
   int     job_retired_base = 0;
   int     xin_fault_done = 0;
   bit     xin_fault_armed = 1'b0;
@@ -324,6 +325,13 @@ module shg_lane_tb;
     return {segment == 3, segment == 0, 16 * band + 18 > height, band == 0};
   endfunction
 
+  // Stream position of the last beat that sheet (band, segment) of the given image reads.
+  function automatic int last_needed_beat(input int image, input int band, input int segment);
+    int row;
+    row = 16 * band + 17 < job_height - 1 ? 16 * band + 17 : job_height - 1;
+    return 128 * job_bands * image + 32 * (4 * (row / 16) + (segment < 3 ? segment + 1 : 3)) + 2 * (row % 16) + 1;
+  endfunction
+
   // SOURCE
   int credit_position = -1;
 
@@ -342,6 +350,7 @@ module shg_lane_tb;
       source_outstanding++;
       beat_positions[beat_tail % 32] = cfg_enable && (!source_restart || leave_now)
                                        ? 128 * job_bands * source_images_sent + source_position : -1;
+      if (beat_positions[beat_tail % 32] >= 0) job_beats_sent = beat_positions[beat_tail % 32] + 1;
       beat_tail++;
       if (xin_fault_armed && xin_fault_sent == source_position && cfg_enable && !source_restart) begin
         xin_fault_armed = 1'b0;
@@ -523,8 +532,13 @@ module shg_lane_tb;
   endtask
 
   task automatic request_sample();
+    int needed;
     if (ld_req_ready) begin
       if (!ld_req_valid) fail("ld_req_ready without ld_req_valid");
+      needed = last_needed_beat(job_sheets / (4 * job_bands), expected_band, expected_segment);
+      if (needed >= job_beats_sent)
+        fail($sformatf("sheet (%0d,%0d) taken before input beat %0d was sent", expected_band, expected_segment,
+                       needed));
       if (!cfg_enable && !previous_enable) fail("request taken while the lane is disabled");
       if (load_active) fail("request taken before the previous sheet's last beat");
       if (sheets_taken - sheets_retired >= MAX_HELD) fail("request taken with six sheets held");
@@ -762,6 +776,7 @@ module shg_lane_tb;
     source_restart = 1'b1;
     source_image = job_parity;
     source_images_sent = 0;
+    job_beats_sent = 0;
     xin_fault_armed = 1'b0;
     burst_sent = 0;
     pause_left = 0;
@@ -811,6 +826,7 @@ module shg_lane_tb;
     job_sheets = 0;
     job_retired_base = sheets_retired;
     credited_through = -1;
+    job_beats_sent = 0;
     expected_image = job_parity;
     expected_band = 0;
     expected_segment = 0;
@@ -1007,6 +1023,7 @@ module shg_lane_tb;
     int quiet_span;
     int written;
     int last_segment;
+    int held_beat;
     set_processor(12, 0, 2, 0, 1, 3, 0);
     source_gap_pct <= 0;
     request_limit <= requests_taken;
@@ -1077,6 +1094,30 @@ module shg_lane_tb;
     source_gap_pct <= 0;
     request_limit <= requests_taken + 16;
     finish_job(32, 4000);
+
+    // Every sheet is requested with the last input beat it reads held back. Bands 1 to 4 fall
+    // in all four slots, so segments 1 to 3 of each slot are the last written for some sheet.
+    request_limit <= requests_taken;
+    source_stop <= 0;
+    start_job(72, 16'h5A5A, 1, 1'b1, NO_VECTOR, 1'b0);
+    first = sheets_taken;
+    for (int n = 0; n < 20; n++) begin
+      held_beat = last_needed_beat(0, n / 4, n % 4);
+      if (held_beat >= job_beats_sent) begin
+        source_stop <= held_beat;
+        `WAIT_FOR(source_position == held_beat && source_outstanding == 1, 1000, "the source to stop before a last row")
+        request_limit <= requests_taken + 1;
+        wait_cycles(40);
+        if (sheets_taken != first + n)
+          fail($sformatf("sheet (%0d,%0d) taken without input beat %0d", n / 4, n % 4, held_beat));
+        source_stop <= held_beat + 1;
+      end else begin
+        request_limit <= requests_taken + 1;
+      end
+      `WAIT_FOR(sheets_retired == first + n + 1, 600, "a sheet after its last row")
+    end
+    source_stop <= -1;
+    finish_job(20, 2000);
   endtask
 
   task automatic test_dr1();
