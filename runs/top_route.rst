@@ -37,7 +37,7 @@ With every layer held back by a quarter (as in the lane), about 40 places in the
     Total         13414770       3588666           26.75%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 2271403 um
 
-The flow's repair with global-route parasitics then worked through the top's nets at about 300 a minute and was stopped after 15 minutes. It is skipped at the top (``SKIP_INCREMENTAL_REPAIR``): the top is repaired after its tree, and the remaining misses go to an ECO on the routed database.
+The flow's repair with global-route parasitics then worked through the top's nets at about 300 a minute and was stopped after 15 minutes. It is skipped at the top (``SKIP_INCREMENTAL_REPAIR``): the top is repaired after its tree, and the remaining misses go to an ECO on the routed database. With that setting the global-route stage took 811 s on eight threads (pin access 5 minutes, then five extra passes) and ended with the same figures. Timing at global route was not reported (``SKIP_REPORT_METRICS``).
 
 Results after the clock tree (``4_1_cts.log``)::
 
@@ -49,4 +49,6 @@ Results after the clock tree (``4_1_cts.log``)::
 
 The top has 51,656 standard cells after the tree (33,762 at synthesis), 14.8% of them SLVT.
 
-Not run yet: detailed routing, fill, the final report with its drop analysis, GDS, ``signoff run signoff/shg_top.toml``, flat timing, the routed-top targets and the scan shift on the routed top. The DMA's late clock is the first thing to fix, by a clock entry for the west band of its own or by taking its leaf buffers from a higher level of the tree.
+A first detailed route was started on seven threads at low priority and stopped for the landing: the router had 4,854 markers at 10% of its first pass after 6.5 minutes, which puts the first pass alone at about an hour.
+
+Not run yet: a complete detailed routing, fill, the final report with its drop analysis, GDS, ``signoff run signoff/shg_top.toml``, flat timing, the routed-top targets and the scan shift on the routed top. The DMA's late clock is the first thing to fix, by a clock entry for the west band of its own or by taking its leaf buffers from a higher level of the tree.
