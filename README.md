@@ -36,7 +36,7 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - The lane's M5 and M6 straps are too thin over the banks: the drop is about twice the lane's share.
 - The top's clock tree reaches the DMA in the west band about 190 ps after the mean of the strip, so the DMA's input paths carry hold buffers and miss setup. The fix is for the next run of the top's clock tree.
 - Sign-off's `rtl` check reports 71 registers of the lane as differing from the RTL or unmatched, 49 in the scoreboard and 22 in the load network; equivalence between the synthesized and final netlists passes and the bench passes on the final netlist. In the scoreboard the cause is naming: synthesis infers the flag array as a memory and reshapes it, and a separate proof with the right pairing passes. In the load network synthesis folded constant register bits, and only simulation from reset supports it (`runs/lane_signoff.rst`). Declaring the scoreboard's array packed removes the first part.
-- The lane sign-off run's mutant draw passed its limits but left two survivors without a test that kills them: `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) and `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`, in the logic of `rd_grant`). Both need a better bench run.
+- The lane sign-off run's mutant draw passed its limits with two survivors that no port can see. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites; at the top a reset release one cycle later, inside the contract's bound of 8 cycles.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
 - Timing of the SRAMs rests on the kit's single typical view with a 10% derate, so every figure that depends on it is an estimate.
