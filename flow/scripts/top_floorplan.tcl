@@ -38,6 +38,8 @@ set south_y [expr { $die_ly + $length / 2 }]
 
 # Places a port on the edge right beside the lane pin that its net reaches,
 # or on the nearest free track where a top-level strap takes that one.
+# Where ::after_x is set, only tracks east of it are taken, so that a
+# lane's ports keep their order along the edge however the straps fall.
 # Returns 0 when the net reaches no lane.
 proc place_beside_lane_pin { bterm tracks y layer size } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -53,9 +55,14 @@ proc place_beside_lane_pin { bterm tracks y layer size } {
   set box [$lane_pin getBBox]
   set target [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set below [lsearch -sorted -real -bisect $tracks $target]
+  set first 0
+  if { $::after_x != "" } {
+    set first [expr { [lsearch -sorted -real -bisect $tracks $::after_x] + 1 }]
+    set below [expr { max($below, $first - 1) }]
+  }
   set above [expr { $below + 1 }]
   while { 1 } {
-    set low [lindex $tracks $below]
+    set low [expr { $below >= $first ? [lindex $tracks $below] : "" }]
     set high [lindex $tracks $above]
     if { $low != "" && ![dict exists $::used $low] &&
          ($high == "" || $target - $low <= $high - $target || [dict exists $::used $high]) } {
@@ -66,10 +73,16 @@ proc place_beside_lane_pin { bterm tracks y layer size } {
       set x $high
       break
     }
+    if { $low == "" && $high == "" } {
+      utl::error FLW 944 "No free track left for [$bterm getName]."
+    }
     incr below -1
     incr above
   }
   dict set ::used $x 1
+  if { $::after_x != "" } {
+    set ::after_x $x
+  }
   place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size $size
   return 1
 }
@@ -79,6 +92,7 @@ proc place_beside_lane_pin { bterm tracks y layer size } {
 set ::used {}
 foreach lane $lanes {
   lassign $lane index inst
+  set ::after_x -1.0
   foreach bterm [ordered_bterms $block $::processor_port_order "sp${index}_"] {
     if { ![place_beside_lane_pin $bterm $tracks $south_y $layer $size] } {
       utl::error FLW 942 "[$bterm getName] does not reach [$inst getName] directly."
@@ -96,6 +110,7 @@ place_edge_pins [ordered_bterms $block $::dma_port_order] $tracks \
 set centre [expr { ($core_lx + $core_ux) / 2 }]
 set north_y [expr { $die_uy - $length / 2 }]
 set ::used {}
+set ::after_x ""
 set top_scan {}
 foreach bterm [ordered_bterms $block $::top_north_east_order] {
   if { ![place_beside_lane_pin $bterm $tracks $north_y $layer $size] } {
