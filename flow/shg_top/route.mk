@@ -13,9 +13,13 @@ export SHG_TOP_SDC = $(SHG_SDC)
 # Tree buffers are kept off the lanes, where the legalizer moved them far
 # enough that repair added wire buffers, and gated branches keep the level
 # count of the rest. Without both, the strip's registers spread over 315 ps.
+# Global routing keeps only the upper clock nets on M4 and above; leaf nets
+# take the signal layers and, in the strip, ran on M2 and M3 at two to three
+# times their bounding box. Clusters of 8 sinks within 20 um keep the leaf
+# nets short (90th percentile 43 um against 85 um with 16 and 30 um).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -balance_levels \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30
+  -sink_clustering_size 8 -sink_clustering_max_diameter 20
 # Branches whose registers arrive later than the mean by more than this
 # move up the tree (ps).
 export SHG_LATE_BRANCH_TOLERANCE = 50
