@@ -67,3 +67,35 @@ if { [llength $names] > 0 } {
   remove_buffers {*}$names
 }
 utl::info FLW 945 "Took [llength $names] buffers off the scan links."
+
+# SHARED LINK BUFFERS
+# A buffer that also drives logic stays, and the scan input behind it
+# moves to the buffer's input net. The chain order traces flop to flop,
+# and in run 25 it stopped at such a buffer, 21 flops before scan_out[35],
+# leaving those flops on a branch of the chain.
+set moved 0
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match input* $name] ||
+         [string match output* $name] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if { $input == "NULL" || $output == "NULL" } {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SI" } {
+        $iterm disconnect
+        $iterm connect $input
+        incr moved
+        set changed 1
+      }
+    }
+  }
+}
+utl::info FLW 946 "Moved $moved scan inputs off buffers that also drive logic."

@@ -5,6 +5,24 @@ estimate_parasitics -placement
 buffer_shared_outputs [ord::get_db_block] scan_out* BUFx2_ASAP7_75t_R
 source $::env(SHG_FLOW_DIR)/scripts/scan_leaf_order.tcl
 
+# CHAIN LENGTHS
+# Every chain must keep the flops that placement stitched into it.
+proc chain_lengths { file } {
+  set lengths {}
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    dict set lengths [lindex $line 1] [lindex $line 2]
+  }
+  close $channel
+  return $lengths
+}
+set placed_lengths [chain_lengths $::env(RESULTS_DIR)/scan_chains_placed.txt]
+dict for {index length} [chain_lengths $::env(RESULTS_DIR)/scan_chains.txt] {
+  if { $length != [dict get $placed_lengths $index] } {
+    utl::error FLW 947 "Chain $index holds $length flops after ordering, [dict get $placed_lengths $index] when placed."
+  }
+}
+
 # STRAY PORT NAMES
 # Removing a link buffer ahead of a port leaves the old last flop's net
 # under the port's name, and once the port moves to the new last flop a
