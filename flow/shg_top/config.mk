@@ -46,7 +46,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SHG_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export SHG_CLOCK_GATE_MIN_FLOPS = 4
 export POST_SYNTH_TCL = $(SHG_FLOW_DIR)/scripts/flow_sdc.tcl
-export SYNTH_CANONICALIZE_TCL = $(SHG_FLOW_DIR)/scripts/top_keep_twins.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(SHG_FLOW_DIR)/scripts/top_outline.tcl
