@@ -237,3 +237,53 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - DRC and LVS pass
      - 3,660 um2 cells
      - ``lane_rebuild.rst``: SIGNOFF PASS
+   * - 23
+     - shg_lane
+     - ``make lane-clock``: the ECO in the lane's own build, final report, GDS, views
+     - +23.5
+     - 0
+     - +5.5
+     - 
+     - 0 router markers after four passes
+     - 52 cells added (as run 21)
+     - ``lane_rebuild.rst``
+   * - 24
+     - shg_lane
+     - ``make lane-signoff`` of run 23, every check
+     - +24.5 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 
+     - DRC and LVS pass
+     - 3,660 um2 cells
+     - ``lane_rebuild.rst``: SIGNOFF PASS
+   * - 25
+     - shg_top
+     - floorplan, placement, clock tree (clusters of 8), global route
+     - -91.6 (tree)
+     - 
+     - +2.6 (tree)
+     - 0.195; 0
+     - 
+     - 4,533 hold buffers
+     - ``top_clock_tree.rst``
+   * - 26
+     - shg_top
+     - detailed route (first pass only), fill, final report, GDS
+     - -364.4
+     - -28,381
+     - -206.7
+     - 
+     - 27,602 router markers
+     - 
+     - ``top_clock_tree.rst``
+   * - 27
+     - shg_top
+     - ``signoff run`` of run 26, every check
+     - see ``top_clock_tree.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_clock_tree.rst``: fails

@@ -75,3 +75,15 @@ Run 22: sign-off of run 21
     figures: ... power_mw=24.133 period_ns=0.909 setup_slack_ns=0.024462 hold_slack_ns=0.004202 ...
 
 Setup +24.5 ps at SS and hold +4.2 ps at FF in both modes; static drop 0.26% on VDD and 0.21% on VSS (1.79 and 1.47 mV, at a clock buffer in the centre channel, against 0.4%); worst slew 0.288 ns against 0.32 ns; DRC (36 of the die's 140 windows, as the deck draws them), LVS, equivalence, gate-level simulation at every corner and the mutant draw pass. The mutant draw left one survivor, the read-data register load of ``shg_linebuf.sv`` line 173 described in the README. ``runs/signoff.csv`` holds this run's figures.
+
+Runs 23 and 24: the ECO in the lane's own build
+-----------------------------------------------
+
+``make lane-clock`` on eight threads took run 15's routed lane through ``lane-eco``, the final report, GDS, the three timing views and the clock arrival (run 23). The ECO added the same 52 cells as run 21 and its report is the same line for line; the detailed router's four passes took 69 minutes (``6_1_eco`` 4,167 s in ``build/flow/stage_times.txt``). The final report reads setup +23.5 ps at SS and hold +5.5 ps at FF, and the mean register clock arrival is 229.2 ps (228.9 ps before the ECO).
+
+``make lane-signoff`` (run 24, four jobs, 30 minutes)::
+
+    SIGNOFF PASS shg_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=24.133 period_ns=0.909 setup_slack_ns=0.024462 hold_slack_ns=0.004202 ...
+
+The figures equal run 22's, and ``runs/signoff.csv`` holds them. The top of runs 25 to 27 stands on this lane.

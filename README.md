@@ -8,43 +8,43 @@ The picture shows the routed lane (96 x 132 um): the four SRAMs in two columns i
 
 ![Routed top](runs/shg_top_routed.png)
 
-The top (862 x 218 um, run 19) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band; the strip and the west band are dark with their wiring.
+The top (862 x 218 um, run 26) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band; the strip and the west band are dark with their wiring.
 
 ## Status
 
-The lane goes from RTL to GDS with `make`. Rebuilt with the new RTL, grid and output buffers (run 15), it missed hold by 0.74 ps on one scan input at sign-off (run 16). The ECO on the routed lane (`make lane-eco`, run 21 under a scratch variant) mended that, and `signoff run` gives **SIGNOFF PASS** for the lane with every check (run 22). The lane's own build has not yet run its ECO stage, so the top of runs 17 to 20 stands on run 15's lane.
+The lane goes from RTL to GDS with `make`, including the ECO on the routed lane (`make lane-eco`), and `signoff run` gives **SIGNOFF PASS** for the lane's own build with every check (run 24: setup +24.5 ps, hold +4.2 ps).
 
-The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, the detailed router's first pass (34,180 markers), fill and GDS (runs 17 to 19), and `signoff run` has judged it with every check but `drc`, which had written results for 66 of the top's 383 windows when the run was stopped (run 20). It fails: setup, hold and routing, as expected, and also equivalence, gate-level simulation, power and drop, because the tree stage's scan ordering had moved the inputs of two wire buffers that also drive logic (four registers' next states differ from the synthesized netlist). The flow is mended (commit 6a71e92) and the top has not been rebuilt since. The design is not signed off at the top, and every miss stands in `signoff/pending` with its figure. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
+The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, the detailed router's first pass (27,602 markers), fill and GDS (runs 25 and 26), and `signoff run` has judged it with every check (run 27). Equivalence with the synthesized netlist, proof against the RTL, gate-level simulation, power, the mutant draw and 15 other checks pass. It fails setup and hold, slew, clock skew and slew, the static drop from the bumps, LVS shorts and routing, each in `signoff/pending` with its figure, and DRC (see below). The design is not signed off at the top. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per 16x16 result sheet, lane | at most 64 | 49 | lane sign-off run 22, `bench` |
+| cycles per 16x16 result sheet, lane | at most 64 | 49 | lane sign-off run 24, `bench` |
 | cycles per sheet, eight lanes from the DMA | at most 64 | 48.3 | top bench `workload`, `signoff --only bench` |
-| load request to first beat | at most 12 | 9 | lane sign-off run 22, top bench `latency` |
-| lane setup slack at SS, func and shift | at least 0 | +24.5 ps | lane sign-off run 22 (`runs/lane_rebuild.rst`) |
-| lane hold slack at FF | at least 0 | +4.2 ps (-0.74 ps before the ECO, run 16) | lane sign-off run 22 |
-| lane static IR drop | 0.4% per rail (lane share of 2%) | 0.26% VDD, 0.21% VSS | lane sign-off run 22 |
-| lane slew | 0.32 ns | 0.288 ns worst | lane sign-off run 22 |
-| lane DRC, LVS, routing | clean | pass | lane sign-off run 22 |
+| load request to first beat | at most 12 | 9 | lane sign-off run 24, top bench `latency` |
+| lane setup slack at SS, func and shift | at least 0 | +24.5 ps | lane sign-off run 24 (`runs/lane_rebuild.rst`) |
+| lane hold slack at FF | at least 0 | +4.2 ps (-0.74 ps before the ECO, run 16) | lane sign-off run 24 |
+| lane static IR drop | 0.4% per rail (lane share of 2%) | 0.26% VDD, 0.21% VSS | lane sign-off run 24 |
+| lane slew | 0.32 ns | 0.288 ns worst | lane sign-off run 24 |
+| lane DRC, LVS, routing | clean | pass | lane sign-off run 24 |
 | partition utilization | 52% | 54.3% of the core when placed (cells 30.9%, banks 23.5%) | `make lane-targets` on run 15 |
-| SLVT share | at most 25% | lane 19.5%, top 15.0% of routed cells | `make lane-targets` on run 15, `make top-targets` on run 19 |
-| top outline | about 4:1 | 862.3 x 218.2 um, 3.95:1 | `make top-targets` on run 19 |
-| channels between lanes | at most 10 um | 8.42 um | `make top-targets` on run 19 |
-| lane instances | 23,000 planned, 46,000 limit | 21,224 at synthesis, 26,441 routed | run 15 |
-| top instances besides the lanes | 14,000 planned, 28,000 limit | 51,799 routed, with 19,045 repair and 4,480 hold buffers among them (sign-off's `size` passes on the synthesized netlist) | top runs 17, 19, 20 |
-| top setup slack at SS | at least 0 | -152 ps after the clock tree (`scan_out[32]`, clock-gate enables from the DMA inputs); -573.8 ps after routing, on the flow's extraction (miss) | top runs 17, 19 |
-| top hold slack at FF | at least 0 | +0.8 ps after the clock tree; -332.3 ps after routing (miss) | top runs 17, 19 |
-| top static IR drop | 1.6% per rail | sign-off's analysis from the bumps did not run (its workload failed on the run-19 netlist); the flow's own, fed over all top straps, 1.69% VDD and 1.73% VSS | top runs 19, 20 |
-| timing flat across the hierarchy | at least 0 | -573.8 ps setup at SS, -332.3 ps hold at FF in func, -225.3 ps hold in shift (miss) | `make flat-timing` on top run 19 |
+| SLVT share | at most 25% | lane 19.4%, top 15.0% of routed cells | `make lane-targets` on run 23, `make top-targets` on run 26 |
+| top outline | about 4:1 | 862.3 x 218.2 um, 3.95:1 | `make top-targets` on run 26 |
+| channels between lanes | at most 10 um | 8.42 um | `make top-targets` on run 26 |
+| lane instances | 23,000 planned, 46,000 limit | 21,224 at synthesis, 26,493 routed after the ECO | runs 15, 23 |
+| top instances besides the lanes | 14,000 planned, 28,000 limit | 52,120 routed besides fill and taps, with 4,533 hold buffers among them (sign-off's `size` passes on the synthesized netlist) | top runs 25, 26, 27 |
+| top setup slack at SS | at least 0 | -91.6 ps after the clock tree (clock-gate enables from the DMA inputs); -364.4 ps after routing (-573.8 ps in run 19), the same at sign-off (miss) | top runs 25, 26, 27 |
+| top hold slack at FF | at least 0 | +2.6 ps after the clock tree; -206.7 ps after routing on the flow's extraction, -198.3 ps at sign-off (miss) | top runs 25, 26, 27 |
+| top static IR drop | 1.6% per rail | 2.27% VDD, 2.58% VSS from the bumps, worst inside lanes 5 and 2 (miss); the flow's own, fed over all top straps, 1.34% and 1.47% | top runs 26, 27 |
+| timing flat across the hierarchy | at least 0 | -364.4 ps setup at SS, -206.2 ps hold at FF in func, -163.6 ps hold in shift (miss) | `make flat-timing` on top run 26 |
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
-- The top of run 19 is functionally wrong in four registers. Placement repair had hung `scan_out[34]` and `scan_out[36]` on wire buffers that also drive the crossbar and the register file, and the tree stage's chain order moved those buffers' inputs to the new last flops. Sign-off's `equiv` names the four registers, gate-level simulation fails four tests on lane 7's and lane 1's load data, the workload for power and drop fails, and chain 35 forks so that 22 flops are off every chain (`make scan-shift-top`, `make top-targets`). The tree stage now gives such outputs a buffer of their own before the chains are ordered; replayed on run 17's placed database, that leaves every functional input on its source. The top has not been rebuilt with it.
-- The top's detailed route is not clean: the router's first pass left 34,180 markers (49,258 in run 14), most on M2 to M4 in the strip, and the route stops after that pass (`DETAILED_ROUTE_END_ITERATION = 0`). The deeper strip and the derating of M2 and M3 took M2's share down; M4 took more.
-- The top's register clock spreads over about 480 ps at SS after routing (516 to 991 ps, the slice of port 2 latest), and long single-cycle paths run from the west band to the east end of the strip, so setup misses by 574 ps and hold by 332 ps on the flow's extraction. The lane trunk now has repeaters and a buffer at each lane pin, and after the tree the lanes and the top registers matched within 10 ps without a balance buffer (run 17); their spread on routed wires, and the tree of the strip itself, are next.
-- One south pin of the top, `sp7_ld_beat_data[179]`, lies 0.48 um west of `[178]` (`make top-targets` on run 19: south pin order). Run 14 passed this check; the cause is not yet looked into.
-- The clock gates of the DMA and of the port-8 slice see their clock about 230 ps before the register on which the port budgets are counted, so their enables from `dma_in_valid` and `dma_out_ready` miss setup by up to 76 ps after the tree (run 17).
-- The flow's own drop analysis of the top, fed over all its straps, reads 1.69% and 1.73% against 1.6%. Sign-off's analysis from the bumps has not run on a good top netlist yet.
+- Chain 35 of the top of run 26 has a branch of 21 flops (`g_link[6]` and `g_link[7]` fill registers) beside its path to `scan_out[35]` (`make scan-shift-top`, `make top-targets`). The tree stage's chain order traces each chain flop to flop, and it stopped at a placement buffer that drives logic as well as the next scan input. The tree stage now moves such scan inputs to the buffer's input and stops when a chain loses flops (commit 4a221cc); on run 25's placement the old scripts stop and the new ones keep every chain. The top has not been rebuilt with it. Functional equivalence is not affected (sign-off's `equiv` and `rtl` pass on run 26).
+- The top's detailed route is not clean: the router's first pass left 27,602 markers (34,180 in run 19), most on M2 to M4 in the strip, and the route stops after that pass (`DETAILED_ROUTE_END_ITERATION = 0`). LVS traces 1,192 shorts from them.
+- Clock on routed wires. Global routing keeps only the upper clock nets on M4 and above, and the strip's leaf nets ran on M2 and M3 at two to three times their bounding box. Smaller leaf clusters (8 registers within 20 um) took the register clock spread from 476 to 397 ps at SS (run 26). The lane trunk, in turn, read 210 ps later on global routes than its estimate after the tree, so the lane registers now see the clock up to 320 ps after the strip registers that feed them, and hold into the lanes misses by up to 206 ps (`make flat-timing` on run 26). The trunk's routed delay must be measured and balanced after global routing, or its wires held to the upper layers.
+- Long single-cycle paths run from the west band to the route stages of ports 5 to 7 through chains of small placement buffers (the worst, -364 ps, has five of 110 to 160 ps each). Repair after global routing is off (`SKIP_INCREMENTAL_REPAIR`) and the top has no ECO yet, which also leaves 5,156 pins over the slew limit.
+- The clock gates of the DMA and of the port-8 slice see their clock about 230 ps before the register on which the port budgets are counted, so their enables from `dma_in_valid` and `dma_out_ready` miss setup by up to 92 ps after the tree (run 25).
+- Sign-off's static drop from the bumps reads 2.27% on VDD and 2.58% on VSS against 1.6%, with the worst points inside lanes 5 and 2 (run 27). The flow's own analysis, fed over all top straps, reads 1.34% and 1.47%. The cause is not yet looked into.
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top, with the new scoreboard flags, the draw left four survivors. The bench gained a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows, which catch the forced flag of cell 1, row 12 (mutant 22). Two are equivalent: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads, and write-queue entry 5 taking the high word in bank 0 (mutant 107), which only ever holds rows whose second beat puts it there. A port digest of every cycle matched a control build over the ten runs and stress seeds 3 to 16. The fourth releases every core reset one cycle earlier (mutant 12), inside the interface's bound of 8 cycles.
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. A top mutant draw on the new RTL passed with the three survivors listed above (9, 12 and 107).
