@@ -84,7 +84,7 @@ Run 27: sign-off of run 26
 - ``slack``: setup -364.4 ps at SS (313 endpoints), hold -198.3 ps at FF (2,941 endpoints, the strip into the lane inputs), output setup -88.9 ps at ``dma_out_valid``, pulse width -6.9 ps at one register.
 - ``electrical``: 5,156 pins over the 0.32 ns slew limit at SS (worst 1.037 ns), 2 pins over their cap limit.
 - ``clocks``: port skew 181 ps against 45 ps at 24 of 299 port registers (``u_route/hold_tail_q[0]`` at 779 ps against a mean of 598 ps at SS); clock slew up to 412 ps against 60 ps at 49 register pins at TT (203 in run 20).
-- ``ir``: static drop from the bumps 2.27% on VDD and 2.58% on VSS against 1.6%, the worst points inside lanes 5 and 2 (15.9 and 18.1 mV). This is the first time the check ran on a good top netlist. Read from its voltage file, the worst point at a lane is the lane's own pin (18.1 mV on VSS at lane 2), and the worst top cell drops 14.0 mV on VSS (2.0%) and 11.5 mV on VDD (1.6%), both at (188, 142) um in the strip above the gap between lanes 1 and 2. Each lane draws 24.1 mW through its M6 pins, 193 mW of about 229 mW in all (the top's own cells 36.2 mW in sign-off's power table), so the straps and bump feed points over the lanes carry most of the current. Not yet looked into further.
+- ``ir``: static drop from the bumps 2.27% on VDD and 2.58% on VSS against 1.6%, the worst points at the pins of lanes 5 and 2 (15.9 and 18.1 mV). This is the first time the check ran on a good top netlist. Read from its voltage file, the worst point at a lane is the lane's own pin (18.1 mV on VSS at lane 2), and the worst top cell drops 14.0 mV on VSS (2.0%) and 11.5 mV on VDD (1.6%), both at (188, 142) um in the strip above the gap between lanes 1 and 2. Each lane draws 24.1 mW through its M6 pins, 193 mW of about 229 mW in all (the top's own cells 36.2 mW in sign-off's power table), so the straps and bump feed points over the lanes carry most of the current. Not yet looked into further.
 - ``lvs``: 1,192 shorts traced in the GDS, from the router's markers.
 - ``drc`` (85 minutes, 383 of the die's 1,914 windows, as the deck draws them): 17 of 20 rule items fail, among them M4 may not bend (1,081), M4 vertical and horizontal spacing (1,044 and 606), M5 vertical spacing (110) and M6 spacing (46 and 8), mostly in the strip; 200,490 further markers lie in 18 rules that stock blocks break too and are not judged. These are the shapes that the router's first pass left.
 
@@ -97,8 +97,8 @@ It took about 90 minutes on twelve jobs, most of it in ``drc``. ``runs/signoff.c
 Own checks on run 26 (and run 23's lane)
 ----------------------------------------
 
-- ``make flat-timing`` fails: setup -364.4 ps at SS and hold -206.2 ps at FF in func, hold -163.6 ps at FF in shift; setup in shift is met. Across the boundary the lanes are now late: at SS the strip's ``out_data[120]`` of port 3 launches at 512 ps and lane 3's ``in_data[120]`` captures at 828 ps. Run 19 had the strip 180 to 220 ps late instead. After the tree the balance put the lane registers 16 ps after the top registers; on global routes the trunk read 210 ps later than that estimate and the register tree 76 ps later. The trunk's first branches are twice their bounding box when routed (``clknet_trunk_1_1``: 417 um for 209 um, 191 um of it on vertical M5), The trunk stands 3 um above the lanes' north edge, among the wires to the lanes' own pins, and the vertical M5 suggests that the route climbs into the strip and back (the route itself was not traced). M7 carries 3% of the top's wiring.
-- ``make scan-shift-top`` fails on chain 35: ``scan_out[35]`` and ``g_link[7].g_on.u_link/fill_q[7]`` both follow ``g_link[6].g_on.u_link/fill_q[6]``. The tree stage's ``scan_chains.txt`` holds 2,246 flops for chain 35 against 2,267 when placed. The chain order traces each chain flop to flop, and at ``fill_q[6]`` the next scan input sat behind ``wire35545``, a placement buffer that also drives logic, so the trace ended there, ``scan_out[35]`` moved to ``fill_q[6]``, and the last 21 flops kept their old links as a branch. Run 19's fork at ``fill_q[8]`` had the same cause, which the shared-output buffers did not mend. ``scan_unbuffer.tcl`` now moves every scan input behind such a buffer to the buffer's input net, and the tree stage stops (``FLW-0947``) when a chain holds fewer flops than when placed. Replayed on run 25's placed database in a scratch session, the old scripts stopped with ``Chain 35 holds 2246 flops after ordering, 2267 when placed`` and the new ones moved 3 scan inputs and kept every chain. Chains 32 to 34 and 36 shift.
+- ``make flat-timing`` fails: setup -364.4 ps at SS and hold -206.2 ps at FF in func, hold -163.6 ps at FF in shift; setup in shift is met. Across the boundary the lanes are now late: at SS the strip's ``out_data[120]`` of port 3 launches at 512 ps and lane 3's ``in_data[120]`` captures at 828 ps. Run 19 had the strip 180 to 220 ps late instead. After the tree the balance put the lane registers 16 ps after the top registers; on global routes the trunk read 210 ps later than that estimate and the register tree 76 ps later. The trunk's first branches are twice their bounding box when routed (``clknet_trunk_1_1``: 417 um for 209 um, 191 um of it on vertical M5). The trunk stands 3 um above the lanes' north edge, among the wires to the lanes' own pins, and the vertical M5 suggests that the route climbs into the strip and back (the route itself was not traced). M7 carries 3% of the top's wiring.
+- ``make scan-shift-top`` fails on chain 35: ``scan_out[35]`` and ``g_link[7].g_on.u_link/fill_q[7]`` both follow ``g_link[6].g_on.u_link/fill_q[6]``. The tree stage's ``scan_chains.txt`` holds 2,246 flops for chain 35 against 2,267 when placed. The chain order traces each chain flop to flop, and at ``fill_q[6]`` the next scan input sat behind ``wire35545``, a placement buffer that also drives logic, so the trace ended there, ``scan_out[35]`` moved to ``fill_q[6]``, and the last 21 flops kept their old links as a branch. Run 19's fork at ``fill_q[8]`` had the same cause, which the shared-output buffers did not mend. ``scan_unbuffer.tcl`` now moves every scan input behind such a buffer to the buffer's input net, and the tree stage stops (``FLW-0947``) when a chain holds fewer flops than when placed. Replayed on run 25's placed database in a scratch session, the old scripts stopped with ``Chain 35 holds 2246 flops after ordering, 2267 when placed`` and the new ones moved 3 scan inputs and kept every chain. All 37 chains shift (the lanes' 32 through the lane pins, and chain 35 over its 2,246 flops), so the check fails on the trace alone.
 - ``make top-targets`` passes every item but one: 21 flops off every chain (the chain 35 branch). The south pin order passes (3,518 pins).
 - ``make lane-targets``, ``make scan-shift-lane`` (on run 23) and ``make reset-xcheck`` pass.
 
