@@ -98,7 +98,7 @@ Own checks on run 26 (and run 23's lane)
 ----------------------------------------
 
 - ``make flat-timing`` fails: setup -364.4 ps at SS and hold -206.2 ps at FF in func, hold -163.6 ps at FF in shift; setup in shift is met. Across the boundary the lanes are now late: at SS the strip's ``out_data[120]`` of port 3 launches at 512 ps and lane 3's ``in_data[120]`` captures at 828 ps. Run 19 had the strip 180 to 220 ps late instead. After the tree the balance put the lane registers 16 ps after the top registers; on global routes the trunk read 210 ps later than that estimate and the register tree 76 ps later. The trunk's first branches are twice their bounding box when routed (``clknet_trunk_1_1``: 417 um for 209 um, 191 um of it on vertical M5). The trunk stands 3 um above the lanes' north edge, among the wires to the lanes' own pins, and the vertical M5 suggests that the route climbs into the strip and back (the route itself was not traced). M7 carries 3% of the top's wiring.
-- ``make scan-shift-top`` fails on chain 35: ``scan_out[35]`` and ``g_link[7].g_on.u_link/fill_q[7]`` both follow ``g_link[6].g_on.u_link/fill_q[6]``. The tree stage's ``scan_chains.txt`` holds 2,246 flops for chain 35 against 2,267 when placed. The chain order traces each chain flop to flop, and at ``fill_q[6]`` the next scan input sat behind ``wire35545``, a placement buffer that also drives logic, so the trace ended there, ``scan_out[35]`` moved to ``fill_q[6]``, and the last 21 flops kept their old links as a branch. Run 19's fork at ``fill_q[8]`` had the same cause, which the shared-output buffers did not mend. ``scan_unbuffer.tcl`` now moves every scan input behind such a buffer to the buffer's input net, and the tree stage stops (``FLW-0947``) when a chain holds fewer flops than when placed. Replayed on run 25's placed database in a scratch session, the old scripts stopped with ``Chain 35 holds 2246 flops after ordering, 2267 when placed`` and the new ones moved 3 scan inputs and kept every chain. All 37 chains shift (the lanes' 32 through the lane pins, and chain 35 over its 2,246 flops), so the check fails on the trace alone.
+- ``make scan-shift-top`` fails on chain 35: ``scan_out[35]`` and ``g_link[7].g_on.u_link/fill_q[7]`` both follow ``g_link[6].g_on.u_link/fill_q[6]``. The tree stage's ``scan_chains.txt`` holds 2,246 flops for chain 35 against 2,267 when placed. The chain order traces each chain flop to flop, and at ``fill_q[6]`` the next scan input sat behind ``wire35545``, a placement buffer that also drives logic, so the trace ended there, ``scan_out[35]`` moved to ``fill_q[6]``, and the last 21 flops kept their old links as a branch. Run 19's fork at ``fill_q[8]`` had the same cause, which the shared-output buffers did not mend. ``scan_unbuffer.tcl`` now moves every scan input behind such a buffer to the buffer's input net, and the tree stage stops (``FLW-0947``) when a chain holds fewer flops than when placed. Replayed on run 25's placed database in a scratch session, the old scripts stopped with ``Chain 35 holds 2246 flops after ordering, 2267 when placed`` and the new ones moved 3 scan inputs and kept every chain. The whole tree stage with the new scripts, run on that placement under a scratch variant, gave the same slack as run 25 (-91.6 and +2.6 ps), and the floorplan check of its database passes every chain item (chain 35 with 2,267 flops to ``scan_out[35]``, no flop off a chain). All 37 chains shift (the lanes' 32 through the lane pins, and chain 35 over its 2,246 flops), so the check fails on the trace alone.
 - ``make top-targets`` passes every item but one: 21 flops off every chain (the chain 35 branch). The south pin order passes (3,518 pins).
 - ``make lane-targets``, ``make scan-shift-lane`` (on run 23) and ``make reset-xcheck`` pass.
 

@@ -39,7 +39,7 @@ The top goes from RTL through placement on the placed lane's views, the clock tr
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
-- Chain 35 of the top of run 26 has a branch of 21 flops (`g_link[6]` and `g_link[7]` fill registers) beside its path to `scan_out[35]` (`make scan-shift-top`, `make top-targets`). The tree stage's chain order traces each chain flop to flop, and it stopped at a placement buffer that drives logic as well as the next scan input. The tree stage now moves such scan inputs to the buffer's input and stops when a chain loses flops (commit 4a221cc); on run 25's placement the old scripts stop and the new ones keep every chain. The top has not been rebuilt with it. Functional equivalence is not affected (sign-off's `equiv` and `rtl` pass their own items in run 27).
+- Chain 35 of the top of run 26 has a branch of 21 flops (`g_link[6]` and `g_link[7]` fill registers) beside its path to `scan_out[35]` (`make scan-shift-top`, `make top-targets`). The tree stage's chain order traces each chain flop to flop, and it stopped at a placement buffer that drives logic as well as the next scan input. The tree stage now moves such scan inputs to the buffer's input and stops when a chain loses flops (commit 4a221cc); on run 25's placement the old scripts stop, and the tree stage with the new ones keeps every chain whole (floorplan check of a scratch run). The top has not been routed with it. Functional equivalence is not affected (sign-off's `equiv` and `rtl` pass their own items in run 27).
 - The top's detailed route is not clean: the router's first pass left 27,602 markers (34,180 in run 19), most on M2 to M4 in the strip, and the route stops after that pass (`DETAILED_ROUTE_END_ITERATION = 0`). LVS traces 1,192 shorts from them, and sign-off's DRC fails 17 of its 20 rule items in the windows it ran (run 27).
 - Clock on routed wires. Global routing keeps only the upper clock nets on M4 and above, and the strip's leaf nets ran on M2 and M3 at two to three times their bounding box. Smaller leaf clusters (8 registers within 20 um) took the register clock spread from 476 to 397 ps at SS (run 26). The lane trunk, in turn, read 210 ps later on global routes than its estimate after the tree, so the lane registers now see the clock up to 320 ps after the strip registers that feed them, and hold into the lanes misses by up to 206 ps (`make flat-timing` on run 26). The trunk's routed delay must be measured and balanced after global routing, or its wires held to the upper layers.
 - Long single-cycle paths run from the west band to the route stages of ports 5 to 7 through chains of small placement buffers (the worst, -364 ps, has five of 110 to 160 ps each). Repair after global routing is off (`SKIP_INCREMENTAL_REPAIR`) and the top has no ECO yet, which also leaves 5,156 pins over the slew limit.
