@@ -113,7 +113,7 @@ both, shift    10 ns       every scan chain                   100 MHz
 
 Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
 
-At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, with repeaters on branches longer than 110 um and a buffer just above each lane clock pin. With equal lanes on an equal pitch every lane pin sees the same stages, wire and load. The tree builder's leaf clusters hold at most 8 registers within 20 um, because global routing keeps only the upper clock nets on M4 and above, and leaf nets on M2 and M3 in the strip ran two to three times their bounding box. The tree builder clusters the strip and the west band together, and it once hung ten DMA and port-8 slice registers on a strip branch that reached them 190 ps after the mean. Hold repair then buffered DMA inputs that those registers share with the rest of the DMA, which cost the others their setup. So every branch whose registers all arrive more than 50 ps after the mean takes its clock from an earlier net of its own path, by their mean lateness, in two passes. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. A flat timing script checks the skew across the boundary.
+At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, with repeaters on branches longer than 110 um and a buffer just above each lane clock pin. The trunk runs 60 um above the lanes, near the strip's north edge. Placed just above the lanes, among the wires into their pins, its branches were routed at twice their length and reached the lanes 210 ps after their estimate. With equal lanes on an equal pitch every lane pin sees the same stages, wire and load. The tree builder's leaf clusters hold at most 8 registers within 20 um, because global routing keeps only the upper clock nets on M4 and above, and leaf nets on M2 and M3 in the strip ran two to three times their bounding box. The tree builder clusters the strip and the west band together, and it once hung ten DMA and port-8 slice registers on a strip branch that reached them 190 ps after the mean. Hold repair then buffered DMA inputs that those registers share with the rest of the DMA, which cost the others their setup. So every branch whose registers all arrive more than 50 ps after the mean takes its clock from an earlier net of its own path, by their mean lateness, in two passes. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. Once the design is globally routed, the two are compared again on the global routes, and buffers are added at the root, or taken out, until they agree within half a buffer delay. A flat timing script checks the skew across the boundary.
 
 The crossing between ``core_clk`` and ``fab_clk`` is bounded by ``set_max_delay`` without clock latency, one ``core_clk`` period, and its hold check is removed, because the synchronizers and the held copy make the exact arrival irrelevant within that bound.
 
@@ -132,9 +132,9 @@ The outline is set from the synthesized cell area at 52% utilization. The figure
 Top
 ^^^
 
-The top is about 860 x 218 um, close to 4:1. The lanes stand in a row about 6 um above the south edge, 8 um apart, which keeps the channels under the limit of 10 um. The band below them holds the top's port buffers, so each processor pin runs straight up to its lane pin, and one pin-order file sets the order at both levels. The DMA ports and the DMA slice take the west end. The strip above the lanes, about 70 um deep, holds the crossbar slices above their lanes and the register file and CDC at the west end. Its depth is set by the 1,190 bus wires that cross its centre on M2, M4 and M6. AHB, clock, reset and test pins are on the north edge.
+The top is about 876 x 218 um, close to 4:1. The lanes stand in a row about 6 um above the south edge, 8 um apart, which keeps the channels under the limit of 10 um. The band below them holds the top's port buffers, so each processor pin runs straight up to its lane pin, and one pin-order file sets the order at both levels. The DMA ports and the DMA slice take the west end, in a band 44 um wide. The strip above the lanes, about 70 um deep, holds the crossbar slices above their lanes and the register file and CDC at the west end. Its depth is set by the 1,190 bus wires that cross its centre on M2, M4 and M6. AHB, clock, reset and test pins are on the north edge.
 
-Each crossbar slice, lane link and reset stage is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band. The bus stages between lane pairs, the middle stages of the route distribution, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach. The top has no horizontal track over a lane, so a net between cells in two different channels, or between a channel and the west band, must detour through the strip, and global routing overflowed on such nets. Cells that placement, the clock tree builder or timing repair put in a channel below the strip are therefore moved up into the strip: after global placement, after the tree is built (the tree builder centres its tree on the sinks' bounding box, which the west band stretches to the full height) and before global routing. Hard blockages over the channels were tried and made the global placer diverge.
+Each crossbar slice, lane link and reset stage is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band, with a free column of 8 um on each side of the fence. The cells cover about 7% of the strip and a third of the west band's fence, and placement spreads them to a density of 0.35, since at 0.60 they packed into the strip's lower half beside the lanes' pins, where the detailed router left most of its markers. The bus stages between lane pairs, the middle stages of the route distribution, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach. The top has no horizontal track over a lane, so a net between cells in two different channels, or between a channel and the west band, must detour through the strip, and global routing overflowed on such nets. Cells that placement, the clock tree builder or timing repair put in a channel below the strip are therefore moved up into the strip: after global placement, after the tree is built (the tree builder centres its tree on the sinks' bounding box, which the west band stretches to the full height) and before global routing. Hard blockages over the channels were tried and made the global placer diverge.
 
 Signals use M1 to M6 in the lane and M1 to M7 at the top. M8 and M9 carry power only.
 

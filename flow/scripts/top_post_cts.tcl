@@ -55,7 +55,14 @@ foreach pin $::top_lane_clock_pins {
   lappend lanes [list $x $y $pin]
 }
 set lanes [lsort -integer -index 0 $lanes]
-set trunk_y [expr { [lindex $lanes 0 1] + round(3.0 * $dbu) }]
+
+# The trunk runs near the strip's north edge, clear of the wires that crowd
+# onto the lanes' own pins. Placed 3 um above the lanes, its branches were
+# routed at twice their length, partly on vertical M5, and reached the
+# lanes 210 ps after their estimate. Each lane pin keeps a buffer of its
+# own just above it.
+set ::trunk_pin_y [expr { [lindex $lanes 0 1] + round(3.0 * $dbu) }]
+set trunk_y [expr { [lindex $lanes 0 1] + round($::env(SHG_TRUNK_HEIGHT) * $dbu) }]
 set ::trunk_buffers {}
 
 # A buffer centred on x, driven by net; returns its output net.
@@ -96,7 +103,7 @@ proc trunk_node { block master lanes net parent_x y level segment } {
       lassign $lane lane_x lane_y pin
       set pin_name "clk_trunk_pin_[llength $::trunk_buffers]"
       set lane_net [trunk_wire $block $master $pin_name $output $x $lane_x $y $segment]
-      $pin connect [trunk_buffer $block $master $pin_name $lane_net $lane_x $y]
+      $pin connect [trunk_buffer $block $master $pin_name $lane_net $lane_x $::trunk_pin_y]
     }
   } else {
     set half [expr { [llength $lanes] / 2 }]

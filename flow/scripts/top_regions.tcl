@@ -51,7 +51,7 @@ foreach lane $lanes {
     "u_core_reset_tree/g_site\\\[$index\\\]"]]
 }
 set group [make_fence $block "west_band" \
-  [expr { [$core xMin] + round(1.0 * $dbu) }] [expr { [$core yMin] + $inset_y }] \
+  [expr { [$core xMin] + round($west_free * $dbu) }] [expr { [$core yMin] + $inset_y }] \
   [expr { $west_edge - round($west_free * $dbu) }] [expr { [$core yMax] - $inset_y }]]
 lappend groups [list $group [list {u_xbar/g_port\[8\]\.g_on\.u_slice/} u_dma/ u_regs/ u_cfg_fab/ \
   u_cfg_core/ u_route/ u_core_reset_sync/ {u_core_reset_tree/g_site\[8\]}]]

@@ -57,7 +57,10 @@ export PDN_TCL = $(SHG_FLOW_DIR)/scripts/top_pdn.tcl
 export SHG_PIN_ORDER = $(SHG_FLOW_DIR)/pin_order.tcl
 
 # Lanes in one row above the band of port buffers, the strip above them.
-export SHG_WEST_BAND = 30.0
+# The west band is 44 um wide (876 um outline, 4.0:1). At 30 um its cells
+# filled half of their fence, and the detailed router's first pass left
+# 300 to 550 markers in each 20 um of its height.
+export SHG_WEST_BAND = 44.0
 export SHG_LANE_GAP = 8.0
 export SHG_SOUTH_BAND = 6.48
 # The strip is 77.76 um deep (218 um outline, 3.9:1). At 69.12 um global
@@ -75,14 +78,17 @@ export SHG_M5_STRAPS = 0.12 0.072 5.4 0.3
 # rebuilds every flop and would drop its group.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHG_FLOW_DIR)/scripts/top_regions.tcl
 # Fences 40 um wide, centred on their lanes, and the west band's fence with
-# a free column of 8 um leave every cell inside within the detailed
-# placer's reach of free rows, since global placement and the tree builder
-# also put free cells in them.
+# a free column of 8 um on each side leave every cell inside within the
+# detailed placer's reach of free rows, since global placement and the tree
+# builder also put free cells in them.
 export SHG_FENCE_INSET = 28.0 4.0 8.0
 export POST_GLOBAL_PLACE_TCL = $(SHG_FLOW_DIR)/scripts/top_post_gpl.tcl
 export SHG_SCAN_CHAINS = core_clk {32 33 34 35} fab_clk {36}
 export SHG_SYNC_FIRST_STAGE = *meta_q*
-export PLACE_DENSITY = 0.60
+# The strip's cells take 7% of its area. At a density of 0.60 they packed
+# into its lower half, beside the lanes' pins, where the detailed router
+# left most of its markers.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 # The placer's congestion estimate counts the lanes' blocked layers, so a
 # quarter of its tiles overflow whatever the placement. Congestion is

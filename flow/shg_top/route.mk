@@ -26,6 +26,8 @@ export SHG_LATE_BRANCH_TOLERANCE = 50
 export SHG_LANE_CLOCK_FILE = $(SHG_LANE_VIEWS)/6_clock_arrival.txt
 export SHG_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export SHG_TRUNK_SEGMENT = 110
+# Height of the trunk above the lanes' north edge (um)
+export SHG_TRUNK_HEIGHT = 60
 export SHG_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export SHG_BALANCE_STEP = 20
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -35,6 +37,7 @@ export HOLD_SLACK_MARGIN = 4
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SHG_FLOW_DIR)/scripts/top_post_grt.tcl
 # With 15% of every layer held back, global routing put the crossbar's
 # buses on M2 first (43% of M2 against 15% of M5 and 3% of M7), and the
 # detailed router's first pass left 49,258 markers, most of them M2 and M3
