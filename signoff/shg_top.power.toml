@@ -682,5 +682,25 @@ sources.VSS = [
   ["M9", 813.580, 196.000],
   ["M9", 813.580, 200.000],
   ["M9", 813.580, 204.000],
-  ["M9", 813.580, 208.000]
+  ["M9", 813.580, 208.000],
+  ["M9", 863.580, 42.000],
+  ["M9", 863.580, 46.000],
+  ["M9", 863.580, 50.000],
+  ["M9", 863.580, 54.000],
+  ["M9", 863.580, 58.000],
+  ["M9", 863.580, 92.000],
+  ["M9", 863.580, 96.000],
+  ["M9", 863.580, 100.000],
+  ["M9", 863.580, 104.000],
+  ["M9", 863.580, 108.000],
+  ["M9", 863.580, 142.000],
+  ["M9", 863.580, 146.000],
+  ["M9", 863.580, 150.000],
+  ["M9", 863.580, 154.000],
+  ["M9", 863.580, 158.000],
+  ["M9", 863.580, 192.000],
+  ["M9", 863.580, 196.000],
+  ["M9", 863.580, 200.000],
+  ["M9", 863.580, 204.000],
+  ["M9", 863.580, 208.000]
 ]
