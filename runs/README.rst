@@ -287,3 +287,33 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``top_clock_tree.rst``: fails
+   * - 28
+     - shg_top
+     - floorplan (west band 44 um), placement at a density of 0.35, clock tree (trunk 60 um above the lanes), global route with the balance on its routes
+     - -82.1 (tree)
+     - 
+     - +2.8 (tree)
+     - 0.193; 0
+     - 
+     - 4,052 hold buffers; 2 balance buffers after global routing
+     - ``top_spread.rst``
+   * - 29
+     - shg_top
+     - detailed route (first pass only), fill, final report, GDS
+     - -298.2
+     - -5,870
+     - -155.7
+     - 
+     - 22,111 router markers
+     - 
+     - ``top_spread.rst``
+   * - 30
+     - shg_top
+     - ``signoff run`` of run 29, every check
+     - see ``top_spread.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_spread.rst``: fails
