@@ -1,7 +1,7 @@
 Top spread out, trunk raised, balance on global routes
 =====================================================
 
-Runs 28 to 30 in ``README.rst``. ``make top-place TOP_THREADS=4``, then ``make top-cts`` and ``make top-grt`` (``TOP_THREADS=8``, the tree on four), ``make top-final TOP_THREADS=8``, then ``signoff run`` and the project's own checks, with the flow of commit ee53d9a and the bump file of 35fb8ce.
+Runs 28 to 30 in ``README.rst``. ``make top-place TOP_THREADS=4``, then ``make top-cts`` and ``make top-grt`` (``TOP_THREADS=8``, the tree on four), ``make top-final TOP_THREADS=14``, then ``signoff run`` and the project's own checks, with the flow of commit ee53d9a and the bump file of 35fb8ce.
 
 What changed since run 26
 -------------------------
@@ -45,7 +45,7 @@ Global routing converged without overflow in 1,269 s on eight threads (run 25: 1
     [INFO FLW-1013] Balance on global routes 2: lane registers 650.6 ps, top registers 659.6 ps
     [INFO FLW-1015] 2 balance buffers added on global routes.
 
-The lane pins now read 3 ps later on the global routes than after the tree, against 210 ps in run 25, and the trunk's upper nets route at 1.04 times their half perimeter. The register tree reads 65 ps later than its estimate, so two buffers went ahead of the trunk. Read on the global routes after the balance (``estimate_parasitics -global_routing`` in a session of its own, not a flow report):
+The stage sourced ``top_post_grt.tcl`` as committed in ee53d9a. Its ``-allow_congestion`` went in while the stage's global route was running, before the hook was read, so make had hashed the earlier text; the stage's stored hash was written again from the committed content rather than rerunning a stage that had already used it. The lane pins now read 3 ps later on the global routes than after the tree, against 210 ps in run 25, and the trunk's upper nets route at 1.04 times their half perimeter. The register tree reads 65 ps later than its estimate, so two buffers went ahead of the trunk. Read on the global routes after the balance (``estimate_parasitics -global_routing`` in a session of its own, not a flow report):
 
 =====================================  ============  ============
 figure at SS (hold at FF)              run 25        run 28
