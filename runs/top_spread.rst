@@ -62,7 +62,7 @@ The worst setup path runs from ``u_route/applied_q[25]`` in the west band (clock
 Trials on run 28's tree (scratch variants, not in the flow)
 -----------------------------------------------------------
 
-- Global routing with M2 and M3 held back further (0.55 and 0.35 in place of 0.4 and 0.3) converged too, in about the same time, with 277 tiles over after five extra passes against 112. With 0.7 and 0.45 it had 501 tiles over after five and was stopped. The route itself was not tried on either.
+- Global routing with M2 and M3 held back further (0.55 and 0.35 in place of 0.4 and 0.3) converged too, with 277 tiles over after five extra passes against 112. A second run of it with the committed balance (three buffers) took M2's demand down by 22% and raised M3 to M6 by 8 to 34%, for 5% more wire. On its global routes setup read -369.2 ps (TNS -13.7 ns) and hold -191.8 ps, against -259.6 ps (-5.46 ns) and -137.3 ps with the flow's values, and the register clock spread over 572 to 861 ps; its clock nets routed at 1.99 times their half perimeter. With 0.7 and 0.45 it had 501 tiles over after five and was stopped. The route itself was not tried on either.
 - Late branches moved on the global routes, as the tree stage moves them on its estimates (two passes, 25 branches, incremental routing of the moved nets): hold on the global routes -137.3 to -83.7 ps, setup -259.6 to -249.9 ps, but setup TNS -5.46 to -6.77 ns, since the moved registers capture earlier. In the trial that combined it with the held-back M2, the balance after it stopped with EST-0104 (inconsistent parasitics) at its first buffer. It is not in the flow.
 - The first attempt at run 29 ran the router beside a second router on the same global routes, which was to run on to convergence. Each held about 22 GB, and the system stopped the first at 70% of its first pass. The second was stopped too, at 90% of its first pass with 16,491 markers (run 26: 20,235 at 90%), and run 29 started again alone on fourteen threads.
 
@@ -128,7 +128,7 @@ Not done, and next
 ------------------
 
 - The route still stops after its first pass. A route to convergence on run 28's global routes was started and stopped for memory (see the trials above), so how the later passes behave at this size is still not measured.
-- Holding M2 and M3 back further converged in global routing (trial above) and would move the buses onto M4 and M6, which have the lower resistance too (46 ohm/um on M2 against 20 on M4 and 12 on M6 in the platform's values). Its first routing pass has not been run.
+- Holding M2 and M3 back further converged in global routing but made timing on the global routes worse (trial above). Whether it helps the detailed router has not been tried.
 - The register tree's upper nets detour out of the lower strip. Late branches moved on the global routes helped hold; the combination with the balance stopped with EST-0104 and must be mended before it can go into ``top_post_grt.tcl``.
 - The top has no repair after routing. The lane's ECO script (``eco_repair.tcl``) fits the top once its route is clean.
 - The drop from the bumps is not yet worked on (wider M8 and M9 straps over the lanes are the first candidate).
