@@ -127,7 +127,7 @@ Own checks on run 29
 Not done, and next
 ------------------
 
-- The route still stops after its first pass. A route to convergence on run 28's global routes was started and stopped for memory (see the trials above), so how the later passes behave at this size is still not measured.
+- The route still stops after its first pass. A route to convergence on run 28's global routes was started again alone on ten threads after run 30, under a scratch variant. Its first pass ended with the same 22,111 markers as run 29, and its second pass counted 19,388 markers at 10% (7 minutes) and 17,764 at 20% (13 minutes); that is as far as it had come when these records were written, and nothing else from it is used here.
 - Holding M2 and M3 back further converged in global routing but made timing on the global routes worse (trial above). Whether it helps the detailed router has not been tried.
 - The register tree's upper nets detour out of the lower strip. Late branches moved on the global routes helped hold; the combination with the balance stopped with EST-0104 and must be mended before it can go into ``top_post_grt.tcl``.
 - The top has no repair after routing. The lane's ECO script (``eco_repair.tcl``) fits the top once its route is clean.
