@@ -133,9 +133,9 @@ top-final: top-route lane-final
 
 # ECO
 # The top's ECO runs under a flow variant of its own, on a copy of the
-# routed top, and is not yet part of top-final: the route still stops
-# after the router's first pass, and the ECO's router would then work on
-# every marker that the pass left.
+# routed top, and is not yet part of top-final: its one run on the
+# converged route was stopped after its router had started again from its
+# first pass on a pin without access point (runs/top_converged.rst).
 TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/shg_top/eco
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco \

@@ -337,3 +337,23 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``top_mesh.rst``: ir passes (1.31%, 1.48%)
+   * - 33
+     - shg_top
+     - detailed route to convergence on run 31's global routes, fill, final report, GDS
+     - -203.6
+     - -2,197
+     - -166.2
+     - 0.099; 0
+     - 0 router markers after 7 passes
+     - 3,795 hold buffers; 4 balance buffers after global routing
+     - ``top_converged.rst``
+   * - 34
+     - shg_top
+     - ``signoff run`` of run 33, every check
+     - see ``top_converged.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_converged.rst``: routing, drc and lvs pass their items; slack, electrical and clocks open
