@@ -103,7 +103,8 @@ TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "CLOCK TREE" \
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl \
   -file $(LANE_SCRIPTS)/top_pre_grt.tcl -file $(LANE_SCRIPTS)/top_channel_cells.tcl \
-  -file $(LANE_SCRIPTS)/top_post_grt.tcl
+  -file $(LANE_SCRIPTS)/top_post_grt.tcl -file $(LANE_SCRIPTS)/top_clock_rehome.tcl \
+  -file $(LANE_SCRIPTS)/top_grt_repair.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
   -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \

@@ -163,6 +163,7 @@ check_placement -verbose
 
 # Wires go on every net with a new, resized or moved cell, or new pins.
 set added 0
+set added_masters {}
 set resized 0
 set moved 0
 set touched {}
@@ -170,6 +171,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $routed_masters $name] } {
     incr added
+    dict incr added_masters [[$inst getMaster] getName]
   } elseif { [dict get $routed_masters $name] != [[$inst getMaster] getName] } {
     incr resized
   } elseif { [dict get $routed_places $name] != [$inst getLocation] } {
@@ -280,6 +282,7 @@ eco_read_parasitics $::env(OBJECTS_DIR)/6_1_eco.spef
 set after [eco_figures]
 set report [open $::env(REPORTS_DIR)/6_1_eco.rpt w]
 puts $report "cells added        $added ([join [lmap {step count} $counts { format "%s %d" $step $count }] {, }])"
+puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] { format "%s %d" $master $count }] {, }]"
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
 puts $report "nets rerouted      [dict size $touched]"

@@ -158,3 +158,6 @@ if { $round > 4 && abs($difference) > $per_buffer / 2 } {
 }
 utl::info FLW 1015 "[llength $inserted] balance buffers added on global routes."
 estimate_parasitics -global_routing
+
+source $::env(SHG_FLOW_DIR)/scripts/top_clock_rehome.tcl
+source $::env(SHG_FLOW_DIR)/scripts/top_grt_repair.tcl

@@ -30,6 +30,14 @@ export SHG_TRUNK_SEGMENT = 110
 export SHG_TRUNK_HEIGHT = 60
 export SHG_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export SHG_BALANCE_STEP = 20
+# On the global routes, registers further than these from the mean clock
+# arrival (ps; port registers against their own mean, within sign-off's
+# 45 ps) move to a leaf net within reach (um) behind the same clock gate,
+# at most four to a leaf in each of two rounds (top_clock_rehome.tcl).
+export SHG_PORT_REGISTER_TOLERANCE = 30
+export SHG_LATE_REGISTER_TOLERANCE = 50
+export SHG_REHOME_REACH = 30
+export SHG_REHOME_LEAF_ADDS = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 4
@@ -48,10 +56,15 @@ export SHG_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # markers per mm2 of the strip and west band (23,528 in run 31), fewer
 # than the lane's first pass (about 720,000 per mm2), which its next four
 # passes took to one.
-# Repair with global-route parasitics worked through the top's nets at
-# about 300 a minute, over two hours for the whole top, so the top is
-# repaired after its tree and by ECO after detailed routing instead.
+# The flow's own repair with global-route parasitics worked through the
+# top's nets at about 300 a minute, over two hours for the whole top. The
+# top's hook repairs instead (top_grt_repair.tcl), after the clock balance,
+# with these margins (ps, and percent of the Liberty limits).
 export SKIP_INCREMENTAL_REPAIR = 1
+export SHG_GRT_SLEW_MARGIN = 10
+export SHG_GRT_CAP_MARGIN = 10
+export SHG_GRT_SETUP_MARGIN = 5
+export SHG_GRT_HOLD_MARGIN = 6
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
