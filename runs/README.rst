@@ -357,3 +357,43 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``top_converged.rst``: routing, drc and lvs pass their items; slack, electrical and clocks open
+   * - 35
+     - shg_top
+     - placement and clock tree as run 31 (rebuilt on a new machine), global route with the balance, register moves to nearby leaves and repair on the global routes
+     - -196.2 (global routes)
+     - -3,402 (global routes)
+     - -34.5 (global routes)
+     - 0.099; 0
+     - 
+     - 3,795 hold buffers after the tree; 4 balance buffers; 79 registers moved; 5,216 repair cells (1,480 slew, 2,273 hold buffers)
+     - ``top_grt_repair.rst``
+   * - 36
+     - shg_top
+     - detailed route to convergence on run 35's global routes, fill, final report, GDS
+     - -192.5
+     - -8,000
+     - -50.8
+     - 0.099; 0
+     - 0 router markers after 7 passes
+     - as run 35
+     - ``top_grt_repair.rst``
+   * - 37
+     - shg_top
+     - ``signoff run`` of run 36, every check
+     - see ``top_grt_repair.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_grt_repair.rst``: routing, drc, lvs and ir pass; slack, electrical and clocks open; levels failed until the lane's own sign-off (run 38)
+   * - 38
+     - shg_lane
+     - ``signoff run`` of the lane rebuilt on a new machine (as run 23), every check; then the top's ``levels`` alone
+     - +24.5
+     - 0
+     - +4.2
+     - 
+     - 
+     - 
+     - ``top_grt_repair.rst``: SIGNOFF PASS; the top's levels passes
