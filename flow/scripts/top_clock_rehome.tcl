@@ -10,10 +10,6 @@
 # the port registers' mean, and each other register too late against the
 # mean of all, moves to the nearest leaf net whose registers lie near that
 # mean, behind the same clock gate, and the changed nets are routed again.
-# In run 35 that moved 79 registers but left the port registers 71 ps
-# late, since a late register's whole branch is often late; such branches
-# now move up their own path first (trial on run 35's global routes: the
-# port registers then lay within 22 ps of their mean).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -223,123 +219,6 @@ proc rehome_registers { iterms target tolerance reach late_only label } {
   return $moved
 }
 
-# A late register whose whole branch is late (all the registers behind a
-# clock gate, say) finds no earlier leaf beside it. The highest buffer or
-# gate on its path whose registers are all later than target plus half the
-# tolerance then moves up its own path to an earlier net, by at most the
-# branch's mean lateness. The move never leaves the branch's clock gate:
-# a buffer below a gate stays below it, and a gate moves only over
-# buffers, and no net takes more than SHG_REHOME_NET_ADDS branches in one
-# call, since each adds its load to the net and delays the rest of it.
-# Returns the number of branches moved.
-proc rehome_clock_input { inst } {
-  set iterm [$inst findITerm A]
-  if { $iterm == "NULL" } {
-    set iterm [$inst findITerm CLK]
-  }
-  return $iterm
-}
-
-proc rehome_net_arrival { net } {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    return 0.0
-  }
-  return [get_property [rehome_pin $driver] arrival_max_rise]
-}
-
-# The arrivals of the registers behind a net.
-proc rehome_branch_arrivals { net } {
-  set arrivals {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { [rehome_is_register $iterm] } {
-      lappend arrivals [get_property [rehome_pin $iterm] arrival_max_rise]
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend arrivals {*}[rehome_branch_arrivals [$output getNet]]
-        }
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc rehome_movable { inst } {
-  set master [[$inst getMaster] getName]
-  return [expr { [regexp {^(BUF|ICG)} $master] && ![string match clk_trunk* [$inst getName]]
-                 && ![string match clk_route_balance* [$inst getName]] }]
-}
-
-proc rehome_branches { iterms target tolerance label } {
-  set moved_branches {}
-  set net_adds {}
-  foreach iterm $iterms {
-    if { [get_property [rehome_pin $iterm] arrival_max_rise] <= $target + $tolerance } {
-      continue
-    }
-    # The highest movable driver on the path whose registers are all late
-    set branch ""
-    set net [$iterm getNet]
-    while { [$net getFirstOutput] != "NULL" } {
-      set driver [[$net getFirstOutput] getInst]
-      if { ![rehome_movable $driver] } {
-        break
-      }
-      set arrivals [rehome_branch_arrivals $net]
-      if { [tcl::mathfunc::min {*}$arrivals] < $target + $tolerance / 2.0 } {
-        break
-      }
-      set branch $driver
-      set lateness [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target }]
-      set input [rehome_clock_input $driver]
-      if { $input == "NULL" || [$input getNet] == "NULL" } {
-        break
-      }
-      set net [$input getNet]
-    }
-    if { $branch == "" || [dict exists $moved_branches [$branch getName]] } {
-      continue
-    }
-    # The earliest ancestor net, over buffers only, that takes off no more
-    # than the lateness
-    set branch_input [rehome_clock_input $branch]
-    set input [$branch_input getNet]
-    set start [rehome_net_arrival $input]
-    set best $input
-    set net $input
-    while { [$net getFirstOutput] != "NULL" } {
-      set driver [[$net getFirstOutput] getInst]
-      if { ![string match BUF* [[$driver getMaster] getName]] || ![rehome_movable $driver] } {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-      if { $net == "NULL" || $start - [rehome_net_arrival $net] > $lateness } {
-        break
-      }
-      set best $net
-    }
-    if { $best == $input || ([dict exists $net_adds [$best getName]]
-                             && [dict get $net_adds [$best getName]] >= $::env(SHG_REHOME_NET_ADDS)) } {
-      continue
-    }
-    dict incr net_adds [$best getName]
-    $branch_input disconnect
-    $branch_input connect $best
-    dict set moved_branches [$branch getName] 1
-    utl::info FLW 1036 [format "%s branch %s moved from %s to %s: %.0f ps late, %.0f ps earlier." \
-      $label [$branch getName] [$input getName] [$best getName] $lateness \
-      [expr { $start - [rehome_net_arrival $best] }]]
-  }
-  return [dict size $moved_branches]
-}
-
 set rehome_registers_all {}
 foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -363,18 +242,13 @@ for { set round 1 } { $round <= 2 } { incr round } {
     $round [llength $rehome_registers_all] $all_mean [llength $rehome_port_iterms] $port_mean \
     [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
   global_route -start_incremental
-  # Whole branches first, on fresh arrivals; then single registers, on
-  # arrivals that the branch moves changed (their nets keep their old
-  # parasitics until routed, which the second round corrects).
-  set moved [rehome_branches $rehome_port_iterms $port_mean $::env(SHG_PORT_REGISTER_TOLERANCE) port]
-  incr moved [rehome_branches $rehome_registers_all $all_mean $::env(SHG_LATE_REGISTER_TOLERANCE) late]
-  incr moved [rehome_registers $rehome_port_iterms $port_mean $::env(SHG_PORT_REGISTER_TOLERANCE) \
+  set moved [rehome_registers $rehome_port_iterms $port_mean $::env(SHG_PORT_REGISTER_TOLERANCE) \
     $::env(SHG_REHOME_REACH) 0 port]
   incr moved [rehome_registers $rehome_registers_all $all_mean $::env(SHG_LATE_REGISTER_TOLERANCE) \
     $::env(SHG_REHOME_REACH) 1 late]
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_rehome.rpt
-  utl::info FLW 1034 "Clock round $round: $moved branches and registers moved."
+  utl::info FLW 1034 "Clock round $round: $moved registers moved to other leaves."
   if { $moved == 0 } {
     break
   }

@@ -45,26 +45,10 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 grt_figures before
 
-# Each repair is legalised and its nets routed again before the next, as
-# in the flow's own repair: in run 35, where one legalisation followed all
-# three, it cost 156 ps of setup and 162 slew faults. Setup is repaired
-# once more after hold.
-proc grt_legalise { name } {
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_$name.rpt
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-}
-
 repair_design -slew_margin $::env(SHG_GRT_SLEW_MARGIN) -cap_margin $::env(SHG_GRT_CAP_MARGIN) -verbose
-grt_legalise design
 set design_cells [grt_cells]
 grt_figures design
 repair_timing -setup -setup_margin $::env(SHG_GRT_SETUP_MARGIN) -verbose
-grt_legalise setup
 set setup_cells [grt_cells]
 grt_figures setup
 # Hold repair stops with an error once it has added its share of buffers
@@ -76,13 +60,17 @@ if { [catch { repair_timing -hold -setup_margin $::env(SHG_GRT_SETUP_MARGIN) \
   }
   utl::warn FLW 1023 "Hold repair on global routes stopped at its buffer limit: $message"
 }
-grt_legalise hold
 set hold_cells [grt_cells]
 grt_figures hold
-repair_timing -setup -setup_margin $::env(SHG_GRT_SETUP_MARGIN) -verbose
-grt_legalise final
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+estimate_parasitics -global_routing
 grt_figures routed
-utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, setup %d, hold %d, setup again %d) in %d s." \
-  [expr { [grt_cells] - $start_cells }] [expr { $design_cells - $start_cells }] \
-  [expr { $setup_cells - $design_cells }] [expr { $hold_cells - $setup_cells }] [expr { [grt_cells] - $hold_cells }] \
+utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, setup %d, hold %d) in %d s." \
+  [expr { $hold_cells - $start_cells }] [expr { $design_cells - $start_cells }] \
+  [expr { $setup_cells - $design_cells }] [expr { $hold_cells - $setup_cells }] \
   [expr { [clock seconds] - $start_time }]]

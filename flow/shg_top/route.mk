@@ -33,13 +33,11 @@ export SHG_BALANCE_STEP = 20
 # On the global routes, registers further than these from the mean clock
 # arrival (ps; port registers against their own mean, within sign-off's
 # 45 ps) move to a leaf net within reach (um) behind the same clock gate,
-# at most four to a leaf in each of two rounds; late branches move up their
-# own path first, at most two onto one net (top_clock_rehome.tcl).
+# at most four to a leaf in each of two rounds (top_clock_rehome.tcl).
 export SHG_PORT_REGISTER_TOLERANCE = 30
 export SHG_LATE_REGISTER_TOLERANCE = 50
 export SHG_REHOME_REACH = 30
 export SHG_REHOME_LEAF_ADDS = 4
-export SHG_REHOME_NET_ADDS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 4
