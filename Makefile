@@ -15,6 +15,8 @@ include mk/flow.mk
 include mk/route.mk
 include mk/checks.mk
 include mk/flat.mk
+include mk/kit.mk
+include mk/handoff.mk
 
 # CI
 ci: model-test function lane-gpl flow-check early floorplan-check

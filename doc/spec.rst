@@ -113,7 +113,7 @@ both, shift    10 ns       every scan chain                   100 MHz
 
 Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
 
-At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, with repeaters on branches longer than 110 um and a buffer just above each lane clock pin. The trunk runs 60 um above the lanes, near the strip's north edge. Placed just above the lanes, among the wires into their pins, its branches were routed at twice their length and reached the lanes 210 ps after their estimate. With equal lanes on an equal pitch every lane pin sees the same stages, wire and load. The tree builder's leaf clusters hold at most 8 registers within 20 um, because global routing keeps only the upper clock nets on M4 and above, and leaf nets on M2 and M3 in the strip ran two to three times their bounding box. The tree builder clusters the strip and the west band together, and it once hung ten DMA and port-8 slice registers on a strip branch that reached them 190 ps after the mean. Hold repair then buffered DMA inputs that those registers share with the rest of the DMA, which cost the others their setup. So every branch whose registers all arrive more than 50 ps after the mean takes its clock from an earlier net of its own path, by their mean lateness, in two passes. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. Once the design is globally routed, the two are compared again on the global routes, and buffers are added at the root, or taken out, until they agree within half a buffer delay. Still on the global routes, a branch whose registers all arrive late moves up its own path, never across a clock gate, and a register that lies far from the mean (a register on a port path more than 30 ps from the port registers' mean, any other more than 50 ps late) moves to a leaf within 30 um, behind the same clock gate, whose registers lie near it. Slew, setup and hold are then repaired on the global routes' parasitics, so that the repair cells are routed with the rest (run 35 moved registers but not yet branches). A flat timing script checks the skew across the boundary.
+At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, with repeaters on branches longer than 110 um and a buffer just above each lane clock pin. The trunk runs 60 um above the lanes, near the strip's north edge. Placed just above the lanes, among the wires into their pins, its branches were routed at twice their length and reached the lanes 210 ps after their estimate. With equal lanes on an equal pitch every lane pin sees the same stages, wire and load. The tree builder's leaf clusters hold at most 8 registers within 20 um, because global routing keeps only the upper clock nets on M4 and above, and leaf nets on M2 and M3 in the strip ran two to three times their bounding box. The tree builder clusters the strip and the west band together, and it once hung ten DMA and port-8 slice registers on a strip branch that reached them 190 ps after the mean. Hold repair then buffered DMA inputs that those registers share with the rest of the DMA, which cost the others their setup. So every branch whose registers all arrive more than 50 ps after the mean takes its clock from an earlier net of its own path, by their mean lateness, in two passes. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. Once the design is globally routed, the two are compared again on the global routes, and buffers are added at the root, or taken out, until they agree within half a buffer delay. Still on the global routes, a register that lies far from the mean (a register on a port path more than 30 ps from the port registers' mean, any other more than 50 ps late) moves to a leaf within 30 um, behind the same clock gate, whose registers lie near it. Slew, setup and hold are then repaired on the global routes' parasitics, so that the repair cells are routed with the rest. Moving whole late branches up their own path as well, with each repair step legalised before the next, was tried in run 39 and not kept: setup at the end of the stage improved from -196.2 to -97.5 ps, but hold at FF fell from -34.5 to -122.8 ps and the port registers spread further (``runs/top_closure.rst``). A flat timing script checks the skew across the boundary.
 
 The crossing between ``core_clk`` and ``fab_clk`` is bounded by ``set_max_delay`` without clock latency, one ``core_clk`` period, and its hold check is removed, because the synchronizers and the held copy make the exact arrival irrelevant within that bound.
 
@@ -127,7 +127,7 @@ At eight lanes the lane is about 96 x 140 um. The four SRAMs stand in two column
 
 The two banks of a column stand 2.16 um apart. Stacked without a gap, the top pins of the lower bank lay within M4 spacing of the upper bank, and the router left two spacing errors there.
 
-The outline is set from the synthesized cell area at 52% utilization. The figures measured at the first synthesis are in ``runs/``.
+The outline is set from the synthesized cell area at 52% utilization. The 52% is measured on the placed, scan-inserted netlist with the banks, before the clock tree: the area of every placed cell and bank over the core area, with taps counted and fill and decap left out. The clock tree, hold and repair buffers add to it later. On the current lane build (the one that run 38 signs off) the placed figure is 50.6% (``make lane-check``) and the routed one 54.4% (``make lane-targets``), with standard cells at 30.9% and banks at 23.5% of the core. The figures measured at the first synthesis are in ``runs/``.
 
 Top
 ^^^
@@ -170,7 +170,29 @@ A link needs credits for its round trip: the beat's trip through the strip pipel
 Size
 ^^^^
 
-The plan estimates 23,000 instances for a lane and 14,000 for the top without its 3,700 port buffers, about 20,000 with them. At eight lanes that is about 200,000 placed instances and 32 SRAM macros. ``LANES`` is set at the first synthesis to come nearest 200,000 instances, and the counts are recorded in ``runs/``.
+The plan estimated 23,000 instances for a lane and 14,000 for the top without its 3,700 port buffers, about 20,000 with them. At eight lanes that is about 200,000 placed instances and 32 SRAM macros. ``LANES`` is set at the first synthesis to come nearest 200,000 instances, and the counts are recorded in ``runs/``.
+
+The top's estimate was low. Synthesis gives it 33,721 cells (``runs/synth_counts.txt``), of which the crossbar takes 18,962 (its bus stages 6,596 and the nine slices 12,366) and the DMA 6,402. The routed top of run 36 has 56,810 cells besides fill, taps and decap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - logic from synthesis, after sizing (crossbar 22,540, DMA 6,016, register file 2,089, the rest 5,546)
+     - 36,191
+   * - repair buffers (slew, capacitance and setup, at placement and on the global routes)
+     - 7,708
+   * - hold buffers (after the tree and on the global routes)
+     - 6,913
+   * - port buffers
+     - 3,681
+   * - clock tree, trunk and balance buffers
+     - 2,314
+   * - tie cells
+     - 3
+
+The hold buffers follow from the spread of the clock arrivals at the strip's registers and are expected to fall as the clock closes. The function is neither cut nor padded to meet the estimate. The whole block then holds about 8 x 25,000 + 57,000, or 257,000 placed instances.
 
 Test
 ----
@@ -259,3 +281,32 @@ Changes since the freeze:
    * - ``shg_dma.sv``
      - ``dma_in_ready`` and ``dma_out_valid`` stay low until the DMA's strip reset has been applied and released after every low sample of the core reset synchronizer, which two registers of history in the DMA track
      - a probe found that a core reset over a single clock edge let ``dma_out_valid`` deliver a beat from before the reset and let ``dma_in_ready`` take a beat that was then lost, and the top bench now tests it (run ``dma_reset``)
+
+Kit update
+----------
+
+The late kit update bans the SLVT flip-flops and the lowest-drive AOI and OAI cells, whose models proved optimistic, and raises the capacitance per unit length of M2 to M5 by 12%. It is taken as an ECO on the frozen routed database of each level, so the RTL and the frozen flow stay as they are.
+
+The platform's dont-use list already keeps the flow off the ``xp`` sizes, which are the lowest drive of every AOI and OAI function in the kit, so the lowest drive that a routed database can hold is ``x1``. We read the ban as both: every ``xp`` and ``x1`` size of every AOI and OAI function in every Vt flavour, and every SLVT cell with a flip-flop group, scan flip-flops included. The kit has no AOI or OAI cell above ``x1``, so this reading bans every AOI and OAI cell. The ECO therefore replaces each banned gate by the AND-OR or OR-AND cell of the same inputs and flavour followed by an inverter, and each banned flip-flop by the same flip-flop in LVT or RVT. Nine banned ``xp`` masters (three-level AOI and OAI functions such as ``OAI321xp33``) have no such replacement; neither frozen database holds one, and the ECO stops if it meets one. ``make kit-update`` lists the banned cells from the kit's Liberty files (``flow/scripts/kit_update.py``) and counts them in the frozen databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - banned masters
+     - frozen lane
+     - frozen top, lanes aside
+   * - SLVT flip-flops
+     - 26
+     - 0
+     - 0
+   * - AOI and OAI ``xp``
+     - 102
+     - 0
+     - 0
+   * - AOI and OAI ``x1``
+     - 18
+     - 2,618
+     - 330
+
+The flops of both levels are LVT already (the flow's dont-use list bars the other flavours), so the ban changes only the AOI and OAI gates. The raised capacitance goes into the flow's layer RC values and into a scaled copy of the kit's extraction rules, which the ECO's sign-off configurations read. Both are written under ``build/kit`` at build time.

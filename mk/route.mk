@@ -107,12 +107,12 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -file $(LANE_SCRIPTS)/top_grt_repair.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
-  -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
+  -stamp $(TOP_RESULTS)/5_route.hash -stamp $(TOP_ECO_RESULTS)/6_1_eco.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
   -file $(LANE_SCRIPTS)/top_layer_rc.tcl
 TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.hash \
   -stamp $(LANE_RESULTS)/6_final_gds.hash
 
-.PHONY: top-cts top-grt top-route top-final top-bumps top-signoff
+.PHONY: top-cts top-grt top-route top-final top-bumps top-signoff lane-signoff-current
 # The tree stage runs on four threads, which it hardly exceeds, so that its
 # result repeats.
 TOP_CTS_THREADS ?= 4
@@ -127,16 +127,15 @@ top-grt: top-cts
 top-route: top-grt
 	$(call flow_stage,$(TOP_RESULTS)/5_route.hash,$(TOP_DRT_INPUTS),$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The top's GDS takes the lane's from its final stage.
-top-final: top-route lane-final
-	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+# The final stage starts from the ECO's filled database in place of the
+# flow's fill step. The top's GDS takes the lane's from its final stage.
+top-final: top-eco lane-final
+	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/ && $(TOP_ROUTE_ORFS) do-6_final.sdc do-6_report)
 	$(call flow_stage,$(TOP_RESULTS)/6_final_gds.hash,$(TOP_GDS_INPUTS),$(TOP_RESULTS)/6_final.gds,rm -f $(TOP_RESULTS)/6_final.gds && $(TOP_ROUTE_ORFS) do-gds)
 
 # ECO
 # The top's ECO runs under a flow variant of its own, on a copy of the
-# routed top, and is not yet part of top-final: its one run on the
-# converged route was stopped after its router had started again from its
-# first pass on a pin without access point (runs/top_converged.rst).
+# routed top, and repairs it on its extracted parasitics.
 TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/shg_top/eco
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco \
@@ -159,5 +158,17 @@ top-bumps: top-floorplan
 	diff -q build/bumps/shg_top.power.toml signoff/shg_top.power.toml || \
 	  { echo "signoff/shg_top.power.toml differs from the grid: copy build/bumps/shg_top.power.toml"; exit 1; }
 
-top-signoff: top-final lane-views top-bumps
+# The top counts each lane with the power of the lane's own sign-off run,
+# which must have passed on the GDS that the top reads. Without it the lanes
+# draw nothing in the top's power and drop.
+LANE_SIGNOFF_REPORT := build/signoff/shg_lane/report.json
+lane-signoff-current: lane-final
+	@python3 -c 'import hashlib, json, sys; \
+	  report = json.load(open("$(LANE_SIGNOFF_REPORT)")); \
+	  gds = "$(LANE_RESULTS:$(FLOW_ROOT)/%=%)/6_final.gds"; \
+	  digest = hashlib.sha256(open(gds, "rb").read()).hexdigest(); \
+	  sys.exit(0 if report["verdict"] == "PASS" and report["inputs"].get(gds) == digest else 1)' 2>/dev/null || \
+	  $(MAKE) --no-print-directory lane-signoff
+
+top-signoff: top-final lane-views top-bumps lane-signoff-current
 	$(SIGNOFF) run signoff/shg_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shg_top
