@@ -17,6 +17,7 @@ include mk/checks.mk
 include mk/flat.mk
 include mk/kit.mk
 include mk/handoff.mk
+include mk/eco_checks.mk
 
 # CI
 ci: model-test function lane-gpl flow-check early floorplan-check
@@ -44,7 +45,7 @@ early: lane-gpl lane-abstract top-yosys $(SRAM_VIEW)
 # the project's own checks. Each runs even when one before it fails, and the
 # target fails if any did.
 SIGNOFF_STEPS := lane-signoff top-signoff flat-timing scan-shift-lane scan-shift-top reset-xcheck \
-  lane-targets top-targets
+  lane-targets top-targets lane-kit-signoff top-kit-signoff eco-checks
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -101,3 +101,13 @@ top-kit-eco: lane-kit-eco top-final
 	$(call flow_stage,$(KIT_TOP_RESULTS)/6_final.hash,$(KIT_TOP_FINAL_INPUTS),$(KIT_TOP_RESULTS)/6_final.odb,rm -f $(KIT_TOP_RESULTS)/6_final.odb && cp $(KIT_TOP_RESULTS)/6_1_fill.sdc $(KIT_TOP_RESULTS)/6_final.sdc && $(KIT_TOP_ORFS) do-6_report)
 	$(call flow_stage,$(KIT_TOP_RESULTS)/6_final_gds.hash,$(KIT_TOP_GDS_INPUTS),$(KIT_TOP_RESULTS)/6_final.gds,rm -f $(KIT_TOP_RESULTS)/6_final.gds && $(KIT_TOP_ORFS) do-gds)
 	$(call kit_count,frozen $(TOP_RESULTS)/6_final.odb kit_eco $(KIT_TOP_RESULTS)/6_final.odb,kit_eco,$(TOP_RESULTS)/6_final.odb $(KIT_TOP_RESULTS)/6_final.odb,$(KIT_TOP_RESULTS)/kit_changes.txt)
+
+# SIGN-OFF OF THE ECO'D LEVELS
+# Each runs the command on its own configuration, with the frozen limits.
+# The top's levels check needs the ECO'd lane's own run.
+.PHONY: lane-kit-signoff top-kit-signoff
+lane-kit-signoff: lane-kit-eco lane-signoff
+	$(SIGNOFF) run signoff/shg_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shg_lane_eco
+
+top-kit-signoff: top-kit-eco lane-kit-signoff top-bumps
+	$(SIGNOFF) run signoff/shg_top_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shg_top_eco
