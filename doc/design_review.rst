@@ -153,3 +153,63 @@ Own findings
      - medium
      - Each site has its own reset stage instance, which the kept hierarchy does not merge.
      - top synthesis cell count (19 reset flops kept); top bench ``core_reset``
+
+Review of the routed top
+------------------------
+
+After the first full pass at both levels, the reports, scripts and run records of the routed top were read again for faults, with nothing run. The cases below came from that reading, and each was then traced or tried in the runs that the last column names (``runs/top_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The top's power (34.3 mW) and drop (0.97% VDD, 1.23% VSS) in run 37 carry no lane current, because the rebuilt lane had no sign-off of its own yet and a hardened block's power in the top's analysis is its own run's. The command said so in a note and failed ``levels``.
+     - high
+     - ``make top-signoff`` waits for a lane sign-off that passed on the GDS the top reads, and runs it first otherwise. With the lanes' 8 x 24.13 mW the top draws 227.3 mW, and the drop is 1.31% VDD and 1.48% VSS against 1.6%, worst at lane 0.
+     - run 40; run 44
+   * - DR-24
+     - Setup on the DMA's input paths (-171.7 ps in run 37) comes from hold buffers on those paths, because the port registers spread around the mean clock arrival that the port budgets count from (59.7 ps at SS, 85.3 ps at FF against 45 ps) and every input has a minimum delay of 0.
+     - high
+     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44); balanced branches of their own for the port registers have not been built yet.
+     - runs 35, 39, run 43, run 44
+   * - DR-25
+     - The clock gates of the DMA's output load and of the port-8 slice's input see their clock 112 to 147 ps ahead of their registers (run 36), and their enables come from ``dma_out_ready`` and ``dma_in_valid`` through two gates, so they miss setup at SS by 30.8 and 21.5 ps.
+     - medium
+     - Clones of each gate, one for each group of 16 registers (run 41), saw their clock about 60 ps later, but the enable's wider fanout took back most of it (port-8 gate -21.1 to at best -6.9 ps) and hold buffers rose from 3,795 to 5,107, so the trial was not kept. Registering the enables at the ports needs an RTL change after the freeze and its own review; not made. Open.
+     - run 41; run 44
+   * - DR-26
+     - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
+     - medium
+     - Not tried in this pass: a non-default rule on the upper layers for the leaf nets, routed ahead of the signal nets, is the next attempt on the tree and global-route stages. @@DR26_FIGURES@@
+     - run 44 (clocks)
+   * - DR-27
+     - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.
+     - medium
+     - The ECO on the routed top (run 43) took the pins over the limit at SS from 587 to 82, but left a worst slew of 0.886 ns and a stalled route, so it was not kept. A maximum wire length for the repair at placement has not been tried. Open at 587 pins (run 44).
+     - run 43, run 44
+   * - DR-28
+     - The top's ECO (``make top-eco``) was outside ``top-final``, and its count of added cells (9,425 against the repair's 1,788 in run 33) was not explained.
+     - medium
+     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers, so the ECO stays outside ``top-final`` until it routes clean.
+     - run 43
+   * - DR-29
+     - Flat timing misses by 218.4 ps setup and 50.8 ps hold (run 36), and hold from the port-2 slice into lane 2 by 40.3 ps.
+     - high
+     - Not closed: the routed top is still run 36, so flat timing stands at its figures, and the boundary margin waits for the top's hold to close.
+     - ``make flat-timing`` on run 36
+   * - DR-30
+     - The top has 33,781 cells at synthesis and 56,810 routed, against the plan's 14,000 (about 20,000 with port buffers).
+     - low
+     - The specification gives the measured counts and what makes them up (crossbar 18,962 and DMA 6,402 cells at synthesis; 7,708 repair, 6,913 hold, 3,681 port and 2,314 clock buffers routed). Nothing was padded or cut.
+     - ``runs/synth_counts.txt``; run 36
+   * - DR-31
+     - The README gave the lane's utilization as 54.3% "when placed" on run 15, while the 52% target is read on the placed netlist.
+     - low
+     - The specification defines the 52% on the placed, scan-inserted netlist with the banks, before the clock tree, and gives 50.6% placed (``make lane-check``) and 54.4% routed (``make lane-targets``) on the current lane build.
+     - ``make lane-check`` and ``lane-targets`` on the lane of run 38

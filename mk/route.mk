@@ -107,7 +107,7 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -file $(LANE_SCRIPTS)/top_grt_repair.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
-  -stamp $(TOP_RESULTS)/5_route.hash -stamp $(TOP_ECO_RESULTS)/6_1_eco.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
+  -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
   -file $(LANE_SCRIPTS)/top_layer_rc.tcl
 TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.hash \
   -stamp $(LANE_RESULTS)/6_final_gds.hash
@@ -127,15 +127,16 @@ top-grt: top-cts
 top-route: top-grt
 	$(call flow_stage,$(TOP_RESULTS)/5_route.hash,$(TOP_DRT_INPUTS),$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The final stage starts from the ECO's filled database in place of the
-# flow's fill step. The top's GDS takes the lane's from its final stage.
-top-final: top-eco lane-final
-	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/ && $(TOP_ROUTE_ORFS) do-6_final.sdc do-6_report)
+# The top's GDS takes the lane's from its final stage.
+top-final: top-route lane-final
+	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call flow_stage,$(TOP_RESULTS)/6_final_gds.hash,$(TOP_GDS_INPUTS),$(TOP_RESULTS)/6_final.gds,rm -f $(TOP_RESULTS)/6_final.gds && $(TOP_ROUTE_ORFS) do-gds)
 
 # ECO
 # The top's ECO runs under a flow variant of its own, on a copy of the
-# routed top, and repairs it on its extracted parasitics.
+# routed top, and is not part of top-final: on run 36's route its repair
+# closed hold, but its router stalled at 1,760 markers after a restart on a
+# pin without access point (runs/top_closure.rst).
 TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/shg_top/eco
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco \

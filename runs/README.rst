@@ -397,3 +397,73 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``top_grt_repair.rst``: SIGNOFF PASS; the top's levels passes
+   * - 39
+     - shg_top
+     - global route with late branches moved up the tree and each repair step legalised (commit 32ae453); not routed
+     - -97.5
+     - 
+     - -122.8
+     - 0
+     - 
+     - as run 35 with 5,098 repair cells
+     - ``top_closure.rst``: setup better, hold worse than run 35; taken out again (commit 6019c49)
+   * - 40
+     - shg_top
+     - ``signoff run --only power,ir,levels`` of run 36 after the lane's own sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_closure.rst``: 227.3 mW with the lanes' 193.1 mW; drop 1.31% VDD, 1.48% VSS
+   * - 41
+     - shg_top
+     - clock tree with the port-fed clock gates cloned for every 16 registers (trial, ``FLOW_VARIANT=dev6``)
+     - -50.3
+     - 
+     - 
+     - 
+     - 
+     - 5,107 hold buffers (3,795 without clones)
+     - ``top_closure.rst``: not kept
+   * - 42
+     - shg_lane
+     - kit ECO on the frozen lane (``make lane-kit-eco``), final report, GDS, views
+     - +9.1
+     - 0
+     - +5.3
+     - 
+     - 685 router markers, not converged
+     - 2,625 cells added, 2,618 resized (21.0%)
+     - ``lane_kit_eco.rst``
+   * - 43
+     - shg_top
+     - the top's ECO on run 36's route (``top_eco.tcl``, ``FLOW_VARIANT=dev8``)
+     - -200.5
+     - 
+     - -0.2
+     - 
+     - 1,760 router markers, stalled
+     - 3,938 cells added, 82 resized
+     - ``top_closure.rst``: not taken into the flow
+   * - 44
+     - shg_top
+     - ``signoff run`` of run 36, every check, after the lane's sign-off of run 38
+     - see ``top_closure.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_closure.rst``
+   * - 45
+     - shg_lane
+     - ``signoff run`` of the ECO'd lane (run 42) with ``signoff/shg_lane_eco.toml``
+     - +8.2
+     - 0
+     - +5.3
+     - 
+     - 
+     - 
+     - ``lane_kit_eco.rst``: SIGNOFF PASS

@@ -1,7 +1,7 @@
 Top closure: branch moves, lane power, clock-gate clones and the ECO in the flow
 ================================================================================
 
-Runs 39 to 44 in ``README.rst``. The build folder of the previous session was still in place, so no stage was rebuilt before run 39. The flow is that of commit 32ae453 for run 39 and of commit 6019c49 (the global-route stage of ce4311a again) from run 42 on.
+Runs 39 to 45 (42 and 45 in ``lane_kit_eco.rst``) in ``README.rst``. The build folder of the previous session was still in place, so no stage was rebuilt before run 39. The flow is that of commit 32ae453 for run 39 and of commit 6019c49 (the global-route stage of ce4311a again) from run 42 on.
 
 Run 39: late branches moved on the global routes
 ------------------------------------------------
@@ -80,3 +80,25 @@ hold buffers after the tree            3,795           5,107
 =====================================  ==============  ==============
 
 The clones see their clock about 60 ps later, but the enable now drives nine gates across the same area, and its own wire and buffers took back most of the gain. The tree builder did not balance the clones' branches either: their registers arrive between 718 and 856 ps, which cost 1,312 more hold buffers. The trial was not kept. A clone for each leaf cluster of 8 registers would save one more buffer level but doubles the enable's fanout. Registering the enable at the port saves the whole early clock, at the cost of one cycle of latency on ``dma_out_ready`` and ``dma_in_valid``; that is an RTL change after the freeze and needs its own review, so it was not made.
+
+Run 43: the top's ECO on run 36's route (not in the flow)
+---------------------------------------------------------
+
+The ECO of ``make top-eco`` (``flow/scripts/top_eco.tcl`` as committed, eight threads) ran on a copy of run 36's routed top under ``FLOW_VARIANT=dev8``, while run 39 was still in its global-route stage. It took 2 h 31 min and held 28.1 GB at peak. Its report (``6_1_eco.rpt``)::
+
+    cells added        3938 (slew 830, ports 0, setup -22, hold 3094)
+    added by master    BUFx2_ASAP7_75t_R 3094, BUFx12f_ASAP7_75t_R 510, BUFx16f_ASAP7_75t_R 230, ...
+    cells resized      82
+    nets rerouted      8521
+    router attempts    2
+    router markers     1760
+
+    corner   stage     setup ps    hold ps  slew over   worst slew
+    slow     routed      -192.4      -13.3        587   742.6/320
+    slow     eco         -200.5       11.6         82   886.2/320
+    fast     routed       122.1      -50.8         93   722.5/320
+    fast     eco           94.8       -0.2         59   846.5/320
+
+The script compares every cell by name with a snapshot of the routed top taken after the fill is removed. Here its count agrees with the repair's own lines: 830 slew buffers (``Inserted 830 buffers in 694 nets``), 14 from setup repair (which also removed 36 buffers of the route) and 3,094 hold buffers (``Inserted 3094 hold buffers``) make 3,938. Run 33's count of 9,425 against the repair's 1,788 stays unexplained; that run's log was on the earlier machine and is gone.
+
+The repair closed hold at FF (-50.8 to -0.2 ps) and took the pins over the slew limit at SS from 587 to 82, but setup at SS fell by 8 ps, and the worst slew rose to 0.886 ns on a net that the repair left to the router. The router's first pass met a pin without access point in its second pass (``DRT-1231 ... launch_data[89]$_DFF_P_/SE``), the script cleared 798 more nets and started again, and the second attempt went 42,825, 2,932, 2,432, 1,800, 1,771 and 1,760 markers, then stayed at 1,760 for 58 passes: 532 shorts, 530 metal spacing, 340 cut spacing, 295 end-of-line keep-out, 58 end-of-line spacing and 5 cut shorts, 353 of them against a supply rail and the rest spread over the strip. The lane's kit ECO (run 42) stalled in the same way at 685. Both are incremental routes around a converged route, which the full route of run 36 never was, and the router's later passes do not rip up enough of the old wiring around the markers. The database was not taken into the flow: ``top-final`` starts from run 36's route again, and ``make top-eco`` stays a target of its own.
