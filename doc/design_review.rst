@@ -186,7 +186,7 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-26
      - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
      - medium
-     - Not tried in this pass: a non-default rule on the upper layers for the leaf nets, routed ahead of the signal nets, is the next attempt on the tree and global-route stages. @@DR26_FIGURES@@
+     - Not tried in this pass: a non-default rule on the upper layers for the leaf nets, routed ahead of the signal nets, is the next attempt on the tree and global-route stages. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT (run 44).
      - run 44 (clocks)
    * - DR-27
      - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.

@@ -450,13 +450,13 @@ One row for each flow run that decided something. Slack is at the slow corner (S
    * - 44
      - shg_top
      - ``signoff run`` of run 36, every check, after the lane's sign-off of run 38
-     - see ``top_closure.rst``
+     - -171.7
+     - -7,769
+     - -50.8
      - 
+     - drc passes (388 of 1,936 windows)
      - 
-     - 
-     - 
-     - 
-     - ``top_closure.rst``
+     - ``top_closure.rst``: SIGNOFF OPEN; slack, clocks and electrical open, as in pending
    * - 45
      - shg_lane
      - ``signoff run`` of the ECO'd lane (run 42) with ``signoff/shg_lane_eco.toml``

@@ -40,7 +40,7 @@ shg_top,exceptions,24
 shg_top,hold_slack_ns,-0.050812
 shg_top,max_delays_ns,0.909
 shg_top,period_ns,0.909
-shg_top,power_mw,34.2655
+shg_top,power_mw,227.333
 shg_top,setup_slack_ns,-0.17173
 shg_top,synth_cells,33781
 shg_top,timed_endpoints,48841

@@ -102,3 +102,26 @@ The ECO of ``make top-eco`` (``flow/scripts/top_eco.tcl`` as committed, eight th
 The script compares every cell by name with a snapshot of the routed top taken after the fill is removed. Here its count agrees with the repair's own lines: 830 slew buffers (``Inserted 830 buffers in 694 nets``), 14 from setup repair (which also removed 36 buffers of the route) and 3,094 hold buffers (``Inserted 3094 hold buffers``) make 3,938. Run 33's count of 9,425 against the repair's 1,788 stays unexplained; that run's log was on the earlier machine and is gone.
 
 The repair closed hold at FF (-50.8 to -0.2 ps) and took the pins over the slew limit at SS from 587 to 82, but setup at SS fell by 8 ps, and the worst slew rose to 0.886 ns on a net that the repair left to the router. The router's first pass met a pin without access point in its second pass (``DRT-1231 ... launch_data[89]$_DFF_P_/SE``), the script cleared 798 more nets and started again, and the second attempt went 42,825, 2,932, 2,432, 1,800, 1,771 and 1,760 markers, then stayed at 1,760 for 58 passes: 532 shorts, 530 metal spacing, 340 cut spacing, 295 end-of-line keep-out, 58 end-of-line spacing and 5 cut shorts, 353 of them against a supply rail and the rest spread over the strip. The lane's kit ECO (run 42) stalled in the same way at 685. Both are incremental routes around a converged route, which the full route of run 36 never was, and the router's later passes do not rip up enough of the old wiring around the markers. The database was not taken into the flow: ``top-final`` starts from run 36's route again, and ``make top-eco`` stays a target of its own.
+
+Run 44: sign-off of run 36 with the lane's own run
+--------------------------------------------------
+
+``make top-signoff SIGNOFF_JOBS=11`` found every stage unchanged (run 36's route, with the global-route stage of ce4311a again), the lane's report of run 38 current on the lane's GDS, and the bump file equal to the grid, and ran every check in 42 minutes::
+
+    OPEN  electrical   7 of 13 items passed, 350 s
+    OPEN  slack        28 of 36 items passed, 353 s
+    PASS  ir           2 of 2 items passed, 1093 s
+    OPEN  clocks       11 of 16 items passed, 1098 s
+    PASS  drc          3 of 3 items passed, 2510 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN shg_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Everything that fails is on the pending list, with the figures of run 37 (setup -171.7 ps at SS on ``dma_in_valid`` to ``u_dma/credits_q[3]``, hold -50.8 ps at FF, 587 slew pins at SS, port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT). Power (227.3 mW) and drop (1.31% VDD, 1.48% VSS) are run 40's, and the new outline goal passes (191,220 um2 against 191,300). The DRC deck ran on 388 of the die's 1,936 windows.
+
+What was not done
+-----------------
+
+- No top route followed run 36, so flat timing, the scan shift and the targets of run 36 stand (``top_grt_repair.rst``).
+- Balanced branches of their own for the port registers, a non-default rule for the leaf clock nets, and a maximum wire length for the repair at placement were not tried.
+- The top's kit ECO (``make top-kit-eco``) was not run, because its router would meet the same stall as runs 42 and 43 and a top router holds 28 GB.

@@ -34,11 +34,11 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 | channels between lanes | at most 10 um | 8.42 um | `make top-targets` on run 36 |
 | lane instances | 23,000 planned, 46,000 limit | 21,224 at synthesis, 26,493 routed after the ECO | runs 15, 23 |
 | top instances besides the lanes | 14,000 planned, 28,000 limit | 33,721 at synthesis (crossbar 18,962, DMA 6,402); 56,810 routed besides fill, taps and decap, of which 7,708 repair, 6,913 hold, 3,681 port and 2,314 clock buffers (sign-off's `size` passes on the synthesized netlist) | `runs/synth_counts.txt`, run 36 |
-| top setup slack at SS | at least 0 | -65.3 ps after the clock tree (runs 31, 35; clock-gate enables from the DMA inputs); -171.7 ps routed, 121 endpoints, on the DMA's input paths that hold repair padded (run 34: -203.6 ps) (miss) | top runs 36, 37 |
-| top hold slack at FF | at least 0 | +3.9 ps after the clock tree (runs 31, 35); -50.8 ps routed, 1,757 endpoints (run 34: -166.2 ps) (miss) | top runs 36, 37 |
-| top slew | 0.32 ns | 0.743 ns, 587 pins over at SS (run 34: 1,887) (miss) | top run 37 |
-| top clock port skew, clock slew | 45 ps, 60 ps | 59.7 ps at SS and 85.3 ps at FF (run 34: 76.4 and 81.7 ps), 166.6 ps at TT at 3 pins (miss) | top run 37 |
-| top routing, DRC, LVS | clean | router 0 markers; sign-off's routing, drc (388 of 1,936 windows) and lvs (traced to pins) pass their items | top runs 36, 37 |
+| top setup slack at SS | at least 0 | -65.3 ps after the clock tree (runs 31, 35; clock-gate enables from the DMA inputs); -171.7 ps routed, 121 endpoints, on the DMA's input paths that hold repair padded (run 34: -203.6 ps) (miss) | top runs 36, 37, 44 |
+| top hold slack at FF | at least 0 | +3.9 ps after the clock tree (runs 31, 35); -50.8 ps routed, 1,757 endpoints (run 34: -166.2 ps) (miss) | top runs 36, 37, 44 |
+| top slew | 0.32 ns | 0.743 ns, 587 pins over at SS (run 34: 1,887) (miss) | top runs 37, 44 |
+| top clock port skew, clock slew | 45 ps, 60 ps | 59.7 ps at SS and 85.3 ps at FF (run 34: 76.4 and 81.7 ps), 166.6 ps at TT at 3 pins (miss) | top runs 37, 44 |
+| top routing, DRC, LVS | clean | router 0 markers; sign-off's routing, drc (388 of 1,936 windows) and lvs (traced to pins) pass their items | top runs 36, 37, 44 |
 | top static IR drop | 1.6% per rail | 1.31% VDD, 1.48% VSS from the bumps, worst at lane 0, with each lane drawing the 24.13 mW of its own run (227.3 mW in all) | top runs 40, 44 |
 | timing flat across the hierarchy | at least 0 | -218.4 ps setup at SS, -50.8 ps hold at FF in func and in shift (miss); across the lane boundary hold misses by 40.3 ps from the port-2 slice to lane 2 and is met from the lanes to the strip (run 33: misses of 62.3 and 90.1 ps) | `make flat-timing` on top run 36 |
 | kit update, banned instances | none at either level | lane 0 (2,618 AOI and OAI gates replaced); top not run (330 in the frozen top) | run 42, `make eco-checks-lane`; `make kit-update` |
