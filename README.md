@@ -31,6 +31,7 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 | partition utilization | 52% when placed | 50.6% placed, 54.4% routed (cells 30.9%, banks 23.5%) | `make lane-check`, `make lane-targets` on the lane of run 38 |
 | SLVT share | at most 25% | lane 19.4%, top 13.8% of routed cells | `make lane-targets` on run 23, `make top-targets` on run 36 |
 | top outline | about 4:1 | 876.5 x 218.2 um, 4.02:1 | `make top-targets` on run 36 |
+| frozen outline area | lane at most 12,670 um2, top at most 191,300 um2 | lane 12,665 um2, top 191,220 um2 | sign-off `goals`, runs 45 and 44 |
 | channels between lanes | at most 10 um | 8.42 um | `make top-targets` on run 36 |
 | lane instances | 23,000 planned, 46,000 limit | 21,224 at synthesis, 26,493 routed after the ECO | runs 15, 23 |
 | top instances besides the lanes | 14,000 planned, 28,000 limit | 33,721 at synthesis (crossbar 18,962, DMA 6,402); 56,810 routed besides fill, taps and decap, of which 7,708 repair, 6,913 hold, 3,681 port and 2,314 clock buffers (sign-off's `size` passes on the synthesized netlist) | `runs/synth_counts.txt`, run 36 |
