@@ -107,7 +107,7 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -file $(LANE_SCRIPTS)/top_grt_repair.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
-  -stamp $(TOP_RESULTS)/5_route.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
+  -stamp $(TOP_RESULTS)/6_1_eco.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
   -file $(LANE_SCRIPTS)/top_layer_rc.tcl
 TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.hash \
   -stamp $(LANE_RESULTS)/6_final_gds.hash
@@ -127,26 +127,24 @@ top-grt: top-cts
 top-route: top-grt
 	$(call flow_stage,$(TOP_RESULTS)/5_route.hash,$(TOP_DRT_INPUTS),$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The top's GDS takes the lane's from its final stage.
-top-final: top-route lane-final
-	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	$(call flow_stage,$(TOP_RESULTS)/6_final_gds.hash,$(TOP_GDS_INPUTS),$(TOP_RESULTS)/6_final.gds,rm -f $(TOP_RESULTS)/6_final.gds && $(TOP_ROUTE_ORFS) do-gds)
-
 # ECO
-# The top's ECO runs under a flow variant of its own, on a copy of the
-# routed top, and is not part of top-final: on run 36's route its repair
-# closed hold, but its router stalled at 1,760 markers after a restart on a
-# pin without access point (runs/top_closure.rst).
+# The routed top is repaired on its extracted parasitics by top_eco.tcl,
+# which routes it again in detail and fills, in place of the flow's fill
+# step, as the lane's ECO does. Its margins are in eco.mk.
 TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
-TOP_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/shg_top/eco
-TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco \
+TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 TOP_ECO_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/5_route.hash \
   -file $(LANE_SCRIPTS)/top_eco.tcl
 
 .PHONY: top-eco
 top-eco: top-route
-	$(call flow_stage,$(TOP_ECO_RESULTS)/6_1_eco.hash,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_1_fill.odb,rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/clock_period.txt $(TOP_ECO_RESULTS)/ && $(TOP_ECO_ORFS) run RUN_SCRIPT=$(LANE_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_1_eco)
+	$(call flow_stage,$(TOP_RESULTS)/6_1_eco.hash,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,rm -f $(TOP_RESULTS)/6_1_fill.odb && $(TOP_ECO_ORFS) run RUN_SCRIPT=$(LANE_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_1_eco)
+
+# The top's GDS takes the lane's from its final stage.
+top-final: top-eco lane-final
+	$(call flow_stage,$(TOP_RESULTS)/6_final.hash,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTE_ORFS) do-6_final.sdc do-6_report)
+	$(call flow_stage,$(TOP_RESULTS)/6_final_gds.hash,$(TOP_GDS_INPUTS),$(TOP_RESULTS)/6_final.gds,rm -f $(TOP_RESULTS)/6_final.gds && $(TOP_ROUTE_ORFS) do-gds)
 
 # BUMPS
 # The feed points that sign-off takes as power sources come from the top's

@@ -290,14 +290,26 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 1109 "$added cells added, $resized resized, $moved moved;\
-  [dict size $touched] nets to route again."
+  [dict size $touched] nets changed."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco.rpt
 
 # DETAILED ROUTE
-# As in the lane's repair ECO, a pin of an old net in a marker can lack an
-# access point once later passes rip that net up (DRT-1231). The router then
-# starts again with the wires of those nets, and of every net in a marker
-# after the second pass, taken off, at most three times.
+# The incremental route of the changed nets alone did not converge: the
+# lane's ECO (run 42) stalled at 685 markers for 60 passes, and the top's
+# repair ECO (run 43) at 1,760, since the router's later passes do not rip
+# up the old wiring around a marker. Every signal net's wiring is therefore
+# taken off here and the router works from the global routes, which
+# global_route -end_incremental kept for the unchanged nets and made anew for
+# the changed ones, as in the flow's own detailed route. Placement, the
+# banks, the pins and the supply grid stay as frozen.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 1110 "Wiring of $cleared signal nets taken off; detailed routing from the global routes."
 set_thread_count $::env(NUM_CORES)
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -307,43 +319,8 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/6_1_kit_eco_drc.rpt
-for { set attempt 1 } { 1 } { incr attempt } {
-  file delete {*}[glob -nocomplain $drc_report-*.rpt]
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$arguments
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { $attempt == 3 || $pins == {} } {
-    error $message
-  }
-  set nets {}
-  foreach { match pin } $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  }
-  if { [file exists $drc_report-1.rpt] } {
-    set file [open $drc_report-1.rpt]
-    foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
-      lappend nets [$block findNet $name]
-    }
-    close $file
-  }
-  set cleared 0
-  foreach net [lsort -unique $nets] {
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-      incr cleared
-    }
-  }
-  utl::warn FLW 1110 "Detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access point;\
-    routing again with $cleared more nets cleared."
-}
+file delete {*}[glob -nocomplain $drc_report-*.rpt]
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$arguments
 if { ![design_is_routed] } {
   utl::error FLW 1111 "The ECO left unrouted nets."
 }
@@ -376,8 +353,8 @@ puts $report "cells added        $added ([join [lmap {step count} $counts { form
 puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] { format "%s %d" $master $count }] {, }]"
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
-puts $report "nets rerouted      [dict size $touched]"
-puts $report "router attempts    $attempt"
+puts $report "nets changed       [dict size $touched]"
+puts $report "nets rerouted      $cleared"
 puts $report "router markers     $markers"
 puts $report ""
 puts $report [format "%-8s %-7s %10s %10s %10s %10s %12s" corner stage "setup ps" "hold ps" "slew over" "cap over" "worst slew"]

@@ -134,6 +134,91 @@ foreach port [$block getBTerms] {
 }
 eco_count ports
 
+# HOLD BUFFERS ON SETUP PATHS
+# Hold repair before the route padded paths whose hold the routed top no
+# longer needs: on run 36 the DMA's input paths carry up to six hold buffers
+# and miss setup by 171.7 ps at SS, while their hold slack is 62 ps at FF.
+# A hold buffer on a path within the setup margin of failing is bypassed
+# where every path through it keeps the hold margin at each corner after
+# losing the buffer's delay there (at most SHG_ECO_TRIM_DELAYS, ps). Its
+# loads move to its input net, and it is deleted. Worst slack through a pin
+# at a corner, in ps:
+proc eco_slack_through { pin corner side } {
+  with_output_to_variable text [list report_checks -through $pin -path_delay $side \
+    -scenes $corner -format end -group_path_count 1 -endpoint_path_count 1]
+  set found 1e9
+  foreach line [split $text "\n"] {
+    if { [regexp {^\S+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> slack] } {
+      set found [expr { min($found, $slack) }]
+    }
+  }
+  return $found
+}
+
+proc eco_bypass { inst } {
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      set output [$iterm getNet]
+    }
+  }
+  if { $input == "NULL" || $output == "NULL" || [llength [$output getBTerms]] > 0 } {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+set trim_delays $::env(SHG_ECO_TRIM_DELAYS)
+foreach corner $::env(CORNERS) {
+  if { ![dict exists $trim_delays $corner] } {
+    utl::error FLW 1007 "SHG_ECO_TRIM_DELAYS gives no delay for the corner $corner."
+  }
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if { [regexp {(^|/)hold\d+$} [$inst getName]] } {
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if { $slack != "INF" && $slack * 1e12 < $::env(SHG_ECO_SETUP_MARGIN) } {
+      lappend candidates [list $slack [$inst getName]]
+    }
+  }
+}
+set trimmed 0
+foreach candidate [lsort -real -index 0 $candidates] {
+  set name [lindex $candidate 1]
+  set pin [get_pins $name/Y]
+  set slack [get_property $pin slack_max]
+  if { $slack == "INF" || $slack * 1e12 >= $::env(SHG_ECO_SETUP_MARGIN) } {
+    continue
+  }
+  set keeps 1
+  foreach corner $::env(CORNERS) {
+    if { [eco_slack_through $pin $corner min] < [dict get $trim_delays $corner] + $::env(SHG_ECO_HOLD_MARGIN) } {
+      set keeps 0
+      break
+    }
+  }
+  if { $keeps && [eco_bypass [$block findInst $name]] } {
+    incr trimmed
+  }
+}
+utl::info FLW 1008 "$trimmed of [llength $candidates] hold buffers on paths within the setup margin taken out."
+eco_count trim
+
 repair_timing -setup -setup_margin $::env(SHG_ECO_SETUP_MARGIN) -verbose
 eco_count setup
 repair_timing -hold -setup_margin $::env(SHG_ECO_SETUP_MARGIN) \
@@ -201,20 +286,27 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 1003 "$added cells added, $resized resized, $moved moved;\
-  [dict size $touched] nets to route again."
+  [dict size $touched] nets changed."
 foreach {layer adjustment} $::env(SHG_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The router leaves old wires alone in its first passes. After the second
-# it still counted about 450 M1 and M2 spacing markers, whether or not the
-# old nets beside the new cells were routed again too. Later passes rip up
-# the nets in markers, and a pin of such an old net can lack an access point
-# inside the window, which stops the router (DRT-1231). It then starts again
-# with the wires of those nets, and of every net in a marker after the
-# second pass, taken off, at most three times.
+# An incremental route of the changed nets alone did not converge: on run
+# 36 it stalled at 1,760 markers after a restart on a pin without access
+# point (run 43), since the router's later passes do not rip up the old
+# wiring around a marker. Every signal net's wiring is therefore taken off
+# and the router works from the global routes above, as in the flow's own
+# detailed route. Placement, the lanes, the pins and the grid stay.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 1005 "Wiring of $cleared signal nets taken off; detailed routing from the global routes."
 set_thread_count $::env(NUM_CORES)
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -224,43 +316,8 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
-for { set attempt 1 } { 1 } { incr attempt } {
-  file delete {*}[glob -nocomplain $drc_report-*.rpt]
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$arguments
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { $attempt == 3 || $pins == {} } {
-    error $message
-  }
-  set nets {}
-  foreach { match pin } $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  }
-  if { [file exists $drc_report-1.rpt] } {
-    set file [open $drc_report-1.rpt]
-    foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
-      lappend nets [$block findNet $name]
-    }
-    close $file
-  }
-  set cleared 0
-  foreach net [lsort -unique $nets] {
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-      incr cleared
-    }
-  }
-  utl::warn FLW 1005 "Detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access point;\
-    routing again with $cleared more nets cleared."
-}
+file delete {*}[glob -nocomplain $drc_report-*.rpt]
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$arguments
 if { ![design_is_routed] } {
   utl::error FLW 1006 "The ECO left unrouted nets."
 }
@@ -285,8 +342,8 @@ puts $report "cells added        $added ([join [lmap {step count} $counts { form
 puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] { format "%s %d" $master $count }] {, }]"
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
-puts $report "nets rerouted      [dict size $touched]"
-puts $report "router attempts    $attempt"
+puts $report "nets changed       [dict size $touched]"
+puts $report "nets rerouted      $cleared"
 puts $report "router markers     $markers"
 puts $report ""
 puts $report [format "%-8s %-7s %10s %10s %10s %12s" corner stage "setup ps" "hold ps" "slew over" "worst slew"]

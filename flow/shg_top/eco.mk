@@ -3,8 +3,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 # ECO
 # The routed top is repaired by top_eco.tcl on its extracted parasitics,
 # with the margins below (ps, and percent of the Liberty limits).
-export SHG_ECO_SLEW_MARGIN = 10
-export SHG_ECO_CAP_MARGIN = 10
+# With 10% on slew and capacitance, 82 pins were still over the slew limit
+# at SS once the repaired top was routed (run 43), so the top takes 20%.
+export SHG_ECO_SLEW_MARGIN = 20
+export SHG_ECO_CAP_MARGIN = 20
 export SHG_ECO_SETUP_MARGIN = 5
 export SHG_ECO_HOLD_MARGIN = 6
 export SHG_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The most delay (ps) that taking out one hold buffer removes from a path at
+# each corner: a BUFx2 with its wire took up to 44 ps at SS and 20 ps at FF
+# on run 36's DMA paths.
+export SHG_ECO_TRIM_DELAYS = slow 50 fast 25
