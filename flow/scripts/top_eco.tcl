@@ -91,6 +91,49 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 est::set_parasitics_src placement
 
+# REGISTERS ON UPPER CLOCK NETS
+# On run 36 three of lane 5's link registers hung on an upper tree net that
+# also drives nine leaf buffers, about 100 um from its driver, and saw a
+# clock slew of 167 ps at TT against 60 ps. Each register on a clock net
+# that also drives clock buffers moves to the output of the nearest of them.
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [[$iterm getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [$master getName]] } {
+      lappend registers $iterm
+    } elseif { [string match BUF* [$master getName]] } {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if { $registers == {} || $buffers == {} } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    utl::info FLW 1009 "[[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]."
+  }
+}
+
 repair_design -slew_margin $::env(SHG_ECO_SLEW_MARGIN) -cap_margin $::env(SHG_ECO_CAP_MARGIN) \
   -verbose
 eco_count slew
