@@ -127,11 +127,12 @@ proc kit_count { step } {
     - [tcl::mathop::+ 0 {*}[dict values $counts]] }]
 }
 
-# Every net keeps its extracted parasitics until the ECO changes it, as in
-# the lane's repair ECO. Changed nets are estimated on Steiner trees.
+# Every net keeps its extracted parasitics until the ECO changes it, and
+# changed nets are estimated on Steiner trees. Incremental global routing
+# stays off, because on a routed top it stopped the repair at its first move
+# (GRT-0703, a pin without a route segment, in the top's ECO trials).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 est::set_parasitics_src placement
 
 # FLOP FLAVOUR
@@ -291,25 +292,34 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 1109 "$added cells added, $resized resized, $moved moved;\
   [dict size $touched] nets changed."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco.rpt
+foreach {layer adjustment} $::env(SHG_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco.rpt
 
 # DETAILED ROUTE
-# The incremental route of the changed nets alone did not converge: the
-# lane's ECO (run 42) stalled at 685 markers for 60 passes, and the top's
-# repair ECO (run 43) at 1,760, since the router's later passes do not rip
+# An incremental route of the changed nets alone did not converge: the
+# lane's ECO stalled at 685 markers for 60 passes (run 42), and the top's
+# repair ECO at 1,760 (run 43), since the router's later passes do not rip
 # up the old wiring around a marker. Every signal net's wiring is therefore
-# taken off here and the router works from the global routes, which
-# global_route -end_incremental kept for the unchanged nets and made anew for
-# the changed ones, as in the flow's own detailed route. Placement, the
-# banks, the pins and the supply grid stay as frozen.
+# taken off and the router works from the global routes, as in the flow's
+# own detailed route. Placement, the macros, the pins and the supply grid
+# stay as frozen.
 set cleared 0
+set routed 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr routed
+  }
+  if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 1110 "Wiring of $cleared signal nets taken off; detailed routing from the global routes."
+utl::info FLW 1110 "Wiring of $cleared more signal nets taken off; $routed nets to route in detail."
 set_thread_count $::env(NUM_CORES)
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -354,7 +364,7 @@ puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -in
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
 puts $report "nets changed       [dict size $touched]"
-puts $report "nets rerouted      $cleared"
+puts $report "nets routed        $routed"
 puts $report "router markers     $markers"
 puts $report ""
 puts $report [format "%-8s %-7s %10s %10s %10s %10s %12s" corner stage "setup ps" "hold ps" "slew over" "cap over" "worst slew"]
