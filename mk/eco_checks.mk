@@ -2,8 +2,10 @@
 ECO_DIR := build/eco_checks
 ECO_VARIANT ?= kit_eco
 ECO_BANNED ?= build/kit/banned_cells.txt
-ECO_LANE_DB ?= $(FLOW_BUILD)/results/asap7/shg_lane/$(ECO_VARIANT)/6_final.odb
-ECO_TOP_DB ?= $(FLOW_BUILD)/results/asap7/shg_top/$(ECO_VARIANT)/6_final.odb
+ECO_LANE_RESULTS ?= $(FLOW_BUILD)/results/asap7/shg_lane/$(ECO_VARIANT)
+ECO_TOP_RESULTS ?= $(FLOW_BUILD)/results/asap7/shg_top/$(ECO_VARIANT)
+ECO_LANE_DB ?= $(ECO_LANE_RESULTS)/6_final.odb
+ECO_TOP_DB ?= $(ECO_TOP_RESULTS)/6_final.odb
 ECO_LANE_FROZEN ?= $(LANE_RESULTS)/6_final.odb
 ECO_TOP_FROZEN ?= $(TOP_RESULTS)/6_final.odb
 ECO_OPENROAD = openroad -exit -no_init -no_splash -threads 1
@@ -132,3 +134,88 @@ eco-checks-fault:
 	@$(call eco_expect,targets,1,FAIL  bank placement,$(ECO_FAULT_DIR)/targets.log,\
 	  $(call floorplan_check,shg_lane,routed,$(ECO_FAULT_DB),$(LANE_CONFIG),$(LANE_RESULTS)))
 	@echo "eco-checks-fault: every planted fault was found"
+
+# NETLIST CHECKS
+# Flat timing, scan shift and the reset check of the frozen levels, run on
+# the ECO'd netlists, SPEF and databases with report folders of their own.
+# The ECO keeps the frozen chain order, so the chains are held to the frozen
+# levels' reports.
+ECO_LANE_CHAINS ?= $(LANE_RESULTS)/scan_chains.txt
+ECO_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+ECO_FLAT_DIR ?= build/flat_timing_eco
+ECO_SCAN_DIR ?= $(CHECKS_DIR)/scan_shift_eco
+ECO_RESET_DIR ?= $(CHECKS_DIR)/reset_xcheck_eco
+ECO_RESET_TIMEOUT := 900
+ECO_FLAT_SETTINGS = FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_RESULTS=$(ECO_TOP_RESULTS) FLAT_LANE_RESULTS=$(ECO_LANE_RESULTS)
+ECO_SCAN_SETTINGS = CHECKS_SCAN_DIR=$(ECO_SCAN_DIR) CHECKS_LANE_DB=$(ECO_LANE_DB) CHECKS_LANE_CHAINS=$(ECO_LANE_CHAINS) \
+  CHECKS_TOP_DB=$(ECO_TOP_DB) CHECKS_TOP_CHAINS=$(ECO_TOP_CHAINS)
+ECO_NETLIST_STEPS := flat-timing-eco scan-shift-lane-eco scan-shift-top-eco reset-xcheck-eco
+
+.PHONY: flat-timing-eco scan-shift-lane-eco scan-shift-top-eco reset-xcheck-eco eco-netlist-checks \
+  flat-timing-eco-fault scan-shift-eco-fault reset-xcheck-eco-fault
+
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_SETTINGS)
+
+scan-shift-lane-eco:
+	@$(MAKE) --no-print-directory scan-shift-lane $(ECO_SCAN_SETTINGS)
+
+scan-shift-top-eco:
+	@$(MAKE) --no-print-directory scan-shift-top $(ECO_SCAN_SETTINGS)
+
+# The netlists are simulated with the kit's cell models. The top's netlist
+# holds eight instances of the lane's. Exit 1 is a finding, 2 a check that
+# could not run.
+# $(call eco_reset,DESIGN,OUT,NETLISTS)
+eco_reset = python3 scripts/reset_xcheck.py $(1) $(addprefix --netlist ,$(3)) --out $(2) --timeout $(ECO_RESET_TIMEOUT)
+
+reset-xcheck-eco:
+	@failed=""; \
+	$(call eco_reset,designs/shg_lane.json,$(ECO_RESET_DIR),$(ECO_LANE_RESULTS)/6_final.v) || failed="$$failed shg_lane"; \
+	$(call eco_reset,design.json,$(ECO_RESET_DIR),$(ECO_TOP_RESULTS)/6_final.v $(ECO_LANE_RESULTS)/6_final.v) || failed="$$failed shg_top"; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
+
+# Each check runs even when one before it fails, and the target fails if
+# any did.
+eco-netlist-checks:
+	@failed=""; for step in $(ECO_NETLIST_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+	echo "$@: every check passed"
+
+# NETLIST CHECK FAULTS
+# The frozen levels' fault runs repeat on the ECO'd levels: a lane's SPEF
+# withheld and the core clock tightened in flat timing, a cut chain and two
+# swapped flops in the lane and a cut chain at the top in scan shift.
+flat-timing-eco-fault:
+	@$(MAKE) --no-print-directory flat-timing-fault $(ECO_FLAT_SETTINGS)
+
+scan-shift-eco-fault:
+	@$(MAKE) --no-print-directory -k scan-shift-lane-fault-cut scan-shift-lane-fault-swap scan-shift-top-fault-cut \
+	  $(ECO_SCAN_SETTINGS)
+
+# In the fault copy of the lane's netlist the D pin of the flop behind
+# dr_ready is left open, so the reset never reaches it and dr_ready must be
+# reported unknown. The top's netlist without the lane's must stop the check.
+ECO_RESET_FAULT_DIR := $(ECO_RESET_DIR)/fault
+
+# $(call eco_reset_expect,ITEM,EXIT STATUS,TEXT,COMMAND)
+eco_reset_expect = { $(4); } > $(ECO_RESET_FAULT_DIR)/$(1).log 2>&1; status=$$?; cat $(ECO_RESET_FAULT_DIR)/$(1).log; \
+  if [ $$status -eq $(2) ] && grep -q -F -- "$(3)" $(ECO_RESET_FAULT_DIR)/$(1).log; then \
+    echo "reset-xcheck-eco-fault: $(1) found"; \
+  else \
+    echo "reset-xcheck-eco-fault: $(1) NOT found (exit $$status)"; exit 1; \
+  fi
+
+reset-xcheck-eco-fault:
+	rm -rf $(ECO_RESET_FAULT_DIR)
+	mkdir -p $(ECO_RESET_FAULT_DIR)
+	sed '/ \\u_writeback\/dr_ready\$$_[A-Z0-9_]* /,/;/ s/\.D([^()]*)/.D()/' $(ECO_LANE_RESULTS)/6_final.v \
+	  > $(ECO_RESET_FAULT_DIR)/shg_lane.v
+	! cmp -s $(ECO_LANE_RESULTS)/6_final.v $(ECO_RESET_FAULT_DIR)/shg_lane.v
+	@$(call eco_reset_expect,open-reset,1,  dr_ready = x,\
+	  $(call eco_reset,designs/shg_lane.json,$(ECO_RESET_FAULT_DIR),$(ECO_RESET_FAULT_DIR)/shg_lane.v))
+	@$(call eco_reset_expect,no-lane-netlist,2,Unknown module type: shg_lane,\
+	  $(call eco_reset,design.json,$(ECO_RESET_FAULT_DIR),$(ECO_TOP_RESULTS)/6_final.v))
+	@echo "reset-xcheck-eco-fault: every planted fault was found"

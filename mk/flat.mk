@@ -76,7 +76,7 @@ flat-timing-fault-clock:
 	$(call flat_run,func,slow,$(FLAT_FAULT_DIR)/clock,$(FLAT_LANES),$(FLAT_FAULT_DIR)/shg_top.func.sdc)
 
 flat-timing-fault:
-	@$(MAKE) --no-print-directory -k -j2 -Otarget flat-timing-fault-spef flat-timing-fault-clock || true
+	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) -Otarget flat-timing-fault-spef flat-timing-fault-clock || true
 	@found=0; \
 	if [ "$$(cat $(FLAT_FAULT_DIR)/spef/status 2>/dev/null)" = 2 ] && \
 	  grep -q '^PROBLEM $(FLAT_FAULT_LANE) has [0-9]* unannotated' $(FLAT_FAULT_DIR)/spef/flat_timing.log; then \

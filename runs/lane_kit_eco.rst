@@ -1,7 +1,7 @@
 Kit update on the frozen lane
 =============================
 
-Run 42 in ``README.rst``. The late kit update bans the SLVT flip-flops and the lowest-drive AOI and OAI cells, and raises the capacitance per unit length of M2 to M5 by 12%. We took it as an ECO on the frozen routed lane (run 23's ``6_final.odb``, signed off in run 24) on 23 December 2026: ``make -f Makefile -f mk/kit.mk kit-update``, then ``make -f Makefile -f mk/kit.mk lane-kit-eco KIT_THREADS=4``, beside the top's global-route stage and the top's ECO on the same machine. Results are in ``build/flow/results/asap7/shg_lane/kit_eco``. The run finished, but its detailed route did not converge, so the ECO'd lane is not clean.
+Run 42 in ``README.rst``. The late kit update bans the SLVT flip-flops and the lowest-drive AOI and OAI cells, and raises the capacitance per unit length of M2 to M5 by 12%. We took it as an ECO on the frozen routed lane (run 23's ``6_final.odb``, signed off in run 24) on 23 December 2026: ``make -f Makefile -f mk/kit.mk kit-update``, then ``make -f Makefile -f mk/kit.mk lane-kit-eco KIT_THREADS=4``, beside the top's global-route stage and the top's ECO on the same machine. Results are in ``build/flow/results/asap7/shg_lane/kit_eco``. The run finished, but its detailed route did not converge, so the ECO'd lane is not clean. Run 46 replaced it with a route of every signal net from the global routes, which converged (``eco_route.rst``).
 
 Kit update
 ----------

@@ -13,10 +13,19 @@ ROOT = Path(__file__).resolve().parent.parent
 DRIVER = ROOT / "tests/cases/reset_xcheck_tb.sv"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_MODELS = FLOW_HOME / "platforms/asap7/verilog"
+CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+THRESHOLDS = ["R", "L", "SL"]
 
 # test_mode gates every synchronized reset, so an unknown test_mode would leave
 # the reset itself unknown. It is held at its functional value throughout.
 HELD = {"test_mode": 0}
+
+# In a netlist scan_en selects the scan input of every flop and opens every
+# clock gate, so left unknown it would make every flop unknown. The RTL does
+# not use it. It is held at its functional value in netlist runs.
+HELD_NETLIST = {"scan_en": 0}
 
 # Data outputs and the output that qualifies them. A data output may be unknown
 # while its qualifier is low and must be known while it is high. Every other
@@ -35,6 +44,11 @@ QUALIFIED = {
     "dma_out_last": "dma_out_valid",
     "ahb_hrdata": None,
 }
+
+# In a netlist scan_out shows the last flop of each chain, a data register
+# without reset, while the RTL ties it low. It carries nothing outside shift,
+# so netlist runs treat it as data that is never qualified.
+QUALIFIED_NETLIST = {"scan_out": None}
 
 # Outputs sampled on a clock other than the design's first one, by name prefix
 OTHER_DOMAIN = {"ahb_": "fab_clk", "irq": "fab_clk"}
@@ -93,6 +107,28 @@ def kit_model(name, out):
     return copy
 
 
+def cell_models(out):
+    # The kit's cell models exist for RVT only. Copies renamed for each
+    # threshold serve the LVT and SLVT cells. Flop outputs get 10 ps, because
+    # with zero delay a flop on a late clock leaf would take the new value of
+    # a flop on an early one.
+    files = []
+    for threshold in THRESHOLDS:
+        for name in CELL_MODELS:
+            source = KIT_MODELS / "stdcell" / name
+            if not source.is_file():
+                raise CannotRun(f"missing cell model {source}")
+            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", source.read_text())
+            text, delayed = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.01) (\2, \3);",
+                                    text, flags=re.M)
+            if "SEQ" in name and delayed < 10:
+                raise CannotRun(f"unexpected shape of {source}")
+            copy = out / f"{threshold}_{name}"
+            copy.write_text(text)
+            files.append(str(copy))
+    return files
+
+
 def read_ports(top, files, out):
     # Yosys reads only the top's own file, as a black box, for its port list.
     pattern = re.compile(rf"^\s*module\s+{re.escape(top)}\b", re.M)
@@ -108,25 +144,25 @@ def read_ports(top, files, out):
     return [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
 
 
-def qualifier_of(name, outputs):
+def qualifier_of(name, outputs, qualified):
     match = re.fullmatch(r"(sp\d+_)?(.*)", name)
     prefix, base = match.group(1) or "", match.group(2)
-    if base not in QUALIFIED:
+    if base not in qualified:
         return False, None
-    if QUALIFIED[base] is None:
+    if qualified[base] is None:
         return True, None
-    qualifier = prefix + QUALIFIED[base]
+    qualifier = prefix + qualified[base]
     if qualifier not in outputs:
         raise CannotRun(f"{name} is qualified by {qualifier}, which is not an output")
     return True, qualifier
 
 
-def write_glue(design, ports, out):
+def write_glue(design, ports, held, out):
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
     resets = [design["reset"]] + (design.get("more_resets") or [])
     names = {name for name, _, _ in ports}
-    for port in clocks + [reset["port"] for reset in resets] + list(HELD):
+    for port in clocks + [reset["port"] for reset in resets] + list(held):
         if port not in names:
             raise CannotRun(f"{top} has no port {port}")
 
@@ -162,12 +198,12 @@ def write_glue(design, ports, out):
     lines.append("")
 
     lines.append("task automatic hold_mode_pins();")
-    for name, value in HELD.items():
+    for name, value in held.items():
         lines.append(f"  {name} = 1'b{value};")
     lines.append("endtask")
     lines.append("")
 
-    skipped = set(clocks) | set(reset_clock) | set(HELD)
+    skipped = set(clocks) | set(reset_clock) | set(held)
     lines.append("task automatic set_inputs(input logic level);")
     for name, direction, width in ports:
         if direction == "input" and name not in skipped:
@@ -207,7 +243,7 @@ def write_glue(design, ports, out):
     return sampled
 
 
-def check(design, sampled, output_text):
+def check(design, sampled, output_text, qualified):
     top = design["top"]
     settle = SETTLE.get(top)
     if settle is None:
@@ -238,7 +274,7 @@ def check(design, sampled, output_text):
             samples[clock] += 1
             value_of = dict(zip(names, values))
             for name in names:
-                data, qualifier = qualifier_of(name, outputs)
+                data, qualifier = qualifier_of(name, outputs, qualified)
                 if data and (qualifier is None or value_of.get(qualifier) != "1"):
                     continue
                 if re.search(r"[xXzZ]", value_of[name]):
@@ -265,28 +301,45 @@ def check_design(json_path, args):
     out = Path(args.out) / top
     out.mkdir(parents=True, exist_ok=True)
 
+    # SOURCES
+    # A netlist run reads the given netlists in place of the RTL, with the kit's
+    # cell models. The top's netlist needs the lane's for its lane instances.
     files = []
-    for name in design["files"]:
-        if args.rtl_dir and name.startswith("rtl/"):
-            name = str(Path(args.rtl_dir) / name[len("rtl/"):])
-        path = ROOT / name
-        if not path.is_file():
-            raise CannotRun(f"missing source {name}")
-        files.append(str(path))
+    held = dict(HELD)
+    qualified = dict(QUALIFIED)
+    if args.netlist:
+        for name in args.netlist:
+            path = ROOT / name
+            if not path.is_file():
+                raise CannotRun(f"missing netlist {name}")
+            files.append(str(path))
+        held.update(HELD_NETLIST)
+        qualified.update(QUALIFIED_NETLIST)
+        print(f"reset-xcheck: {top}: netlists {' '.join(args.netlist)}")
+    else:
+        for name in design["files"]:
+            if args.rtl_dir and name.startswith("rtl/"):
+                name = str(Path(args.rtl_dir) / name[len("rtl/"):])
+            path = ROOT / name
+            if not path.is_file():
+                raise CannotRun(f"missing source {name}")
+            files.append(str(path))
     models = [str(kit_model(macro, out)) for macro in design.get("macros") or []
               if macro.startswith("fakeram")]
+    if args.netlist:
+        models += cell_models(out)
 
     ports = read_ports(top, files, out)
-    sampled = write_glue(design, ports, out)
+    sampled = write_glue(design, ports, held, out)
 
     compiler, simulator = icarus()
     run([compiler, "-g2012", "-o", str(out / "sim.vvp"), "-s", "reset_xcheck_tb",
-         "-I", str(out), str(DRIVER)] + models + files, out / "compile.log", 120)
+         "-I", str(out), str(DRIVER)] + models + files, out / "compile.log", max(120, args.timeout))
     log = out / "sim.log"
     run([simulator, "-n", str(out / "sim.vvp"), f"+reset_ps={args.reset_ps}", f"+run_ps={args.run_ps}"],
         log, args.timeout)
 
-    failures, samples, ram_warnings = check(design, sampled, log.read_text())
+    failures, samples, ram_warnings = check(design, sampled, log.read_text(), qualified)
 
     counted = ", ".join(f"{len(names)} on {clock} over {samples[clock]} edges"
                         for clock, names in sampled.items() if names)
@@ -316,10 +369,15 @@ def main():
     parser.add_argument("designs", nargs="+", help="design JSON files")
     parser.add_argument("--out", default="build/checks/reset_xcheck")
     parser.add_argument("--rtl-dir", help="directory that stands in for rtl/")
+    parser.add_argument("--netlist", action="append",
+                        help="gate-level netlist simulated instead of the RTL, given once for each file")
     parser.add_argument("--reset-ps", type=int, default=20000)
     parser.add_argument("--run-ps", type=int, default=300000)
     parser.add_argument("--timeout", type=int, default=60)
     args = parser.parse_args()
+    if args.netlist and (len(args.designs) != 1 or args.rtl_dir):
+        print("reset-xcheck: cannot run: --netlist takes exactly one design and no --rtl-dir")
+        return 2
 
     status = 0
     for json_path in args.designs:
