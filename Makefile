@@ -45,7 +45,7 @@ early: lane-gpl lane-abstract top-yosys $(SRAM_VIEW)
 # the project's own checks. Each runs even when one before it fails, and the
 # target fails if any did.
 SIGNOFF_STEPS := lane-signoff top-signoff flat-timing scan-shift-lane scan-shift-top reset-xcheck \
-  lane-targets top-targets lane-kit-signoff top-kit-signoff eco-checks
+  lane-targets top-targets lane-kit-signoff top-kit-signoff eco-checks eco-netlist-checks
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -5,7 +5,7 @@ LANE_ROUTE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(LANE_ROUTE_CONFIG) NUM_CORES=$(LA
   SHG_RTL_DIR=$(abspath $(LANE_RTL_DIR)) SHG_SDC=$(abspath $(LANE_SDC))
 LANE_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
-LANE_CTS_INPUTS = $(LANE_ROUTE_CONFIG) "CLOCK TREE" \
+LANE_CTS_INPUTS = $(LANE_ROUTE_CONFIG) "{CLOCK TREE}" \
   -stamp $(LANE_RESULTS)/3_place.hash -file $(LANE_SDC) \
   -file $(LANE_SCRIPTS)/lane_cts_prepare.tcl -file $(LANE_SCRIPTS)/lane_post_cts.tcl \
   -file $(LANE_SCRIPTS)/scan_leaf_order.tcl -file $(LANE_SCRIPTS)/netlist_edit.tcl
@@ -94,7 +94,7 @@ TOP_ROUTE_CONFIG := $(FLOW_ROOT)/flow/shg_top/route.mk
 TOP_ROUTE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 
-TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "CLOCK TREE" \
+TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "{CLOCK TREE}" \
   -stamp $(TOP_RESULTS)/3_place.hash -stamp $(LANE_RESULTS)/6_clock_arrival.hash -file $(TOP_SDC) \
   -file $(LANE_SCRIPTS)/top_cts_prepare.tcl -file $(LANE_SCRIPTS)/top_post_cts.tcl \
   -file $(LANE_SCRIPTS)/scan_unbuffer.tcl -file $(LANE_SCRIPTS)/scan_leaf_order.tcl \
