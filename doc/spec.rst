@@ -312,3 +312,5 @@ The platform's dont-use list already keeps the flow off the ``xp`` sizes, which 
 The flops of both levels are LVT already (the flow's dont-use list bars the other flavours), so the ban changes only the AOI and OAI gates. The raised capacitance goes into the flow's layer RC values and into a scaled copy of the kit's extraction rules, which the ECO's sign-off configurations read. Both are written under ``build/kit`` at build time.
 
 The ECO swaps the banned cells, repairs slew, capacitance, setup and hold on the scaled parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. The changed nets are then routed globally, and every signal net is routed again in detail from the global routes, with placement, macros, pins and the supply grid kept. A detailed route of the changed nets alone, around the old wiring, stalled at both levels (685 markers on the lane in run 42, 1,760 on the top in run 43), while the route from the global routes converged on the lane in seven passes (run 46, ``runs/eco_route.rst``).
+
+The project's own netlist checks run again on the ECO'd levels (``make eco-netlist-checks``): flat timing of the ECO'd top with eight copies of the ECO'd lane, scan shift through every chain of both, and the four-state reset check on the gate-level netlists with the kit's cell models. In a netlist the reset check holds ``scan_en`` at 0, since scan enable selects every flop's scan input and is not part of the reset sequence. It also reads ``scan_out`` as data, because each chain ends on a flop without reset, which the RTL's ``scan_out`` does not have.

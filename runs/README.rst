@@ -467,3 +467,43 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``lane_kit_eco.rst``: SIGNOFF PASS
+   * - 46
+     - shg_lane
+     - kit ECO with every signal net routed from the global routes (``make lane-kit-eco``)
+     - +10.8
+     - 0
+     - +4.7
+     - 
+     - 0 router markers after seven passes
+     - 2,625 cells added, 2,618 resized (21.0%)
+     - ``eco_route.rst``
+   * - 47
+     - shg_top
+     - the top's ECO in ``top-final``, beside run 46's router
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_route.rst``: killed for memory
+   * - 48
+     - shg_top
+     - the top's ECO in ``top-final`` on run 36's route, alone
+     - 
+     - 
+     - 
+     - 
+     - 26,661 markers after the first pass
+     - 4,820 cells added, 131 resized (the ECO's log)
+     - ``eco_route.rst``: cut off in the router's second pass
+   * - 49
+     - shg_lane
+     - ``signoff run`` of run 46 with ``signoff/shg_lane_eco.toml``
+     - +10.3
+     - 0
+     - +4.7
+     - 
+     - 
+     - 
+     - ``eco_route.rst``: SIGNOFF PASS

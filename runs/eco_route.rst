@@ -42,6 +42,19 @@ Run 47: the top's ECO killed for memory
 
 ``make top-final TOP_THREADS=12`` started the top's ECO (``top_eco.tcl`` in the base variant) while run 46's router still ran. The two routers together needed more than the machine's 47 GB, and the kernel killed the top's (``Out of memory: Killed process ... openroad.bin ... anon-rss:26070632kB``) in its first pass. A lane router on twelve threads holds 24 GB, twice what it held on four, so no router runs beside another.
 
+Run 48: the top's ECO in the flow, cut off
+------------------------------------------
+
+``make top-final TOP_THREADS=12`` with commit 2939764, alone on the machine, on run 36's route. The repair phase finished and its log reads:
+
+- slew and capacitance repair: 1,698 buffers on 1,285 nets;
+- two registers moved from the upper clock net ``clknet_4_12__leaf`` to the nearest leaf below it (lane 5's ``status_q[6]`` and lane 4's ``status_q[10]``, the cause of the 166.6 ps clock slew);
+- 31 of 65 hold buffers on setup-failing paths bypassed (on a copy of run 36 the bypass alone took setup at SS from -192.4 to -75.4 ps, with hold unchanged);
+- setup repair on 54 endpoints (11 cells inserted, 17 removed), then 890 hold buffers (run 43 needed 3,094);
+- 4,820 cells added and 131 resized, 9,231 nets changed and the wiring of 56,419 more taken off.
+
+The router's first pass counted 26,661 markers (run 36's full route: 23,528). The machine was shut down in its second pass, so there is no final report, no sign-off and no count from the databases. Nothing of run 48 was kept, and the build folder was lost with the machine.
+
 Run 49: sign-off of the ECO'd lane
 ----------------------------------
 

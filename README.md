@@ -79,11 +79,12 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make lane-route`, `lane-eco`, `lane-final`, `lane-views` | the lane's clock tree and routing; the ECO on the routed lane (repair on its extracted parasitics, the changed nets routed again, fill); final report, GDS and timing views (one corner a session) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the same for the top, placed on the placed lane's views and timed on the routed lane's from the clock tree on |
 | `make lane-signoff`, `top-signoff` | `signoff run` with every check; figures go to `runs/signoff.csv` |
-| `make top-eco` | the ECO on a copy of the routed top under its own flow variant; not part of `top-final` (run 43) |
+| `make top-eco` | the ECO on the routed top (repair on its extracted parasitics, every signal net routed again from the global routes, fill); part of `top-final` since run 48 |
 | `make kit-update` | the banned cells and their replacements from the kit's Liberty, the scaled layer RC and extraction rules, and the banned instances in the frozen databases |
 | `make lane-kit-eco`, `top-kit-eco` | the kit ECO on each frozen level, with final report, GDS and (lane) timing views |
 | `make lane-kit-signoff`, `top-kit-signoff` | `signoff run` of `signoff/shg_lane_eco.toml` and `shg_top_eco.toml` |
 | `make eco-checks` | no banned instance, macros, outline and pins as frozen, the share changed (lane, top, block), and the floorplan targets on the ECO'd levels (`eco-checks-fault`) |
+| `make eco-netlist-checks` | flat timing, scan shift and the four-state reset check on the ECO'd netlists (`flat-timing-eco-fault`, `scan-shift-eco-fault`, `reset-xcheck-eco-fault`) |
 | `make handoff` | database, GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, SDC per mode and pin order for each level, frozen and ECO'd, under `build/handoff` with a MANIFEST |
 | `make top-bumps` | the bump feed points from the top's grid, compared with `signoff/shg_top.power.toml` |
 | `make flat-timing` | the top and all eight lanes timed flat in `sta`, every mode and corner (`flat-timing-fault` shows it failing) |
