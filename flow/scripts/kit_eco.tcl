@@ -304,9 +304,12 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # up the old wiring around a marker. Every signal net's wiring is therefore
 # taken off and the router works from the global routes, as in the flow's
 # own detailed route. Placement, the macros, the pins and the supply grid
-# stay as frozen.
+# stay as frozen. Clock nets that the ECO did not touch keep their wiring:
+# rerouted, the lane's clock nets gained up to 7% of capacitance and two
+# scan paths missed hold at FF by 0.7 ps (run 53).
 set cleared 0
 set routed 0
+set clock_kept 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -314,12 +317,17 @@ foreach net [$block getNets] {
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     incr routed
   }
+  if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
+    incr clock_kept
+    continue
+  }
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 1110 "Wiring of $cleared more signal nets taken off; $routed nets to route in detail."
+utl::info FLW 1110 "Wiring of $cleared more signal nets taken off, $clock_kept clock nets kept;\
+  $routed nets to route in detail."
 set_thread_count $::env(NUM_CORES)
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
