@@ -341,15 +341,25 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # point (run 43), since the router's later passes do not rip up the old
 # wiring around a marker. Every signal net's wiring is therefore taken off
 # and the router works from the global routes above, as in the flow's own
-# detailed route. Placement, the lanes, the pins and the grid stay.
+# detailed route. Placement, the lanes, the pins and the grid stay, and so
+# does the wiring of every clock net that the ECO did not touch, since the
+# lane's kit ECO lost 0.7 ps of hold at FF when its clock nets were routed
+# again (run 53).
 set cleared 0
+set clock_kept 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
   }
+  if { [$net getSigType] == "CLOCK" } {
+    incr clock_kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-utl::info FLW 1005 "Wiring of $cleared signal nets taken off; detailed routing from the global routes."
+utl::info FLW 1005 "Wiring of $cleared signal nets taken off, $clock_kept clock nets kept;\
+  detailed routing from the global routes."
 set_thread_count $::env(NUM_CORES)
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
