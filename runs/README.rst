@@ -507,3 +507,73 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - ``eco_route.rst``: SIGNOFF PASS
+   * - 50
+     - shg_lane
+     - frozen lane rebuilt on a new machine (``make lane-abstract``, ``lane-clock``, 12 threads)
+     - 
+     - 
+     - 
+     - 
+     - repair ECO 696, 479, 476, 0 markers, as in run 23
+     - 
+     - ``kit_eco_clock.rst``
+   * - 51
+     - shg_lane
+     - ``make lane-signoff`` on run 50
+     - +24.5
+     - 0
+     - +4.2
+     - 
+     - 
+     - 
+     - ``kit_eco_clock.rst``: SIGNOFF PASS, runs 24 and 38 to the last digit
+   * - 52
+     - shg_top
+     - placement, tree and global-route stage rebuilt (``make top-grt``)
+     - -196.2 on global routes
+     - 
+     - -34.5 on global routes
+     - 0
+     - 
+     - 5,216 cells added by the repair
+     - ``kit_eco_clock.rst``: run 35's log line for line
+   * - 53
+     - shg_lane
+     - kit ECO on run 50 (``kit_eco.tcl`` of 4819dd5, 8 threads)
+     - +13.8
+     - 0
+     - -0.7
+     - 
+     - 0 router markers after seven passes
+     - 2,625 added, 2,618 resized (21.0%)
+     - ``kit_eco_clock.rst``
+   * - 54
+     - shg_lane
+     - ``signoff run`` of run 53 with ``signoff/shg_lane_eco.toml``
+     - +9.8
+     - 0
+     - -0.7
+     - 
+     - 
+     - 
+     - ``kit_eco_clock.rst``: SIGNOFF FAIL on slack
+   * - 55
+     - shg_lane
+     - kit ECO with the clock wiring kept (12 threads)
+     - +13.8
+     - 0
+     - -1.8
+     - 
+     - 0 router markers after seven passes
+     - 2,625 added, 2,618 resized (21.0%)
+     - ``kit_eco_clock.rst``
+   * - 56
+     - shg_lane
+     - ``signoff run`` of run 55 with ``signoff/shg_lane_eco.toml``
+     - +11.5
+     - 0
+     - -1.8
+     - 
+     - drc passes (sampled windows)
+     - 
+     - ``kit_eco_clock.rst``: SIGNOFF FAIL on slack, in pending

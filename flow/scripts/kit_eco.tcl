@@ -304,9 +304,9 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # up the old wiring around a marker. Every signal net's wiring is therefore
 # taken off and the router works from the global routes, as in the flow's
 # own detailed route. Placement, the macros, the pins and the supply grid
-# stay as frozen. Clock nets that the ECO did not touch keep their wiring:
-# rerouted, the lane's clock nets gained up to 7% of capacitance and two
-# scan paths missed hold at FF by 0.7 ps (run 53).
+# stay as frozen, and so does the wiring of every clock net that the ECO
+# did not touch. Note that the clock nets' coupling still changes with the
+# new signal wiring beside them (run 55).
 set cleared 0
 set routed 0
 set clock_kept 0

@@ -342,9 +342,7 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # wiring around a marker. Every signal net's wiring is therefore taken off
 # and the router works from the global routes above, as in the flow's own
 # detailed route. Placement, the lanes, the pins and the grid stay, and so
-# does the wiring of every clock net that the ECO did not touch, since the
-# lane's kit ECO lost 0.7 ps of hold at FF when its clock nets were routed
-# again (run 53).
+# does the wiring of every clock net that the ECO did not touch.
 set cleared 0
 set clock_kept 0
 foreach net [$block getNets] {

@@ -16,7 +16,7 @@ The lane goes from RTL to GDS with `make`, including the ECO on the routed lane 
 
 The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`).
 
-The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaced all 2,618 such gates and changed 21.0% of the lane's cells, and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules gives **SIGNOFF PASS** (run 45). Its detailed router still counted 685 markers that sign-off's routing and sampled DRC do not see. The top's ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
+The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaces all 2,618 such gates and changes 21.0% of the lane's cells. The ECO now routes every signal net again from the global routes, which converges (0 markers, runs 53 and 55), but the new wiring moves hold on short scan paths, and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules fails on one endpoint by 1.8 ps of hold at FF (run 56, SIGNOFF FAIL, in `signoff/pending`; every other check passes). The ECO'd lane is therefore not signed off. The top's ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,17 +43,16 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 | top static IR drop | 1.6% per rail | 1.31% VDD, 1.48% VSS from the bumps, worst at lane 0, with each lane drawing the 24.13 mW of its own run (227.3 mW in all) | top runs 40, 44 |
 | timing flat across the hierarchy | at least 0 | -218.4 ps setup at SS, -50.8 ps hold at FF in func and in shift (miss); across the lane boundary hold misses by 40.3 ps from the port-2 slice to lane 2 and is met from the lanes to the strip (run 33: misses of 62.3 and 90.1 ps) | `make flat-timing` on top run 36 |
 | kit update, banned instances | none at either level | lane 0 (2,618 AOI and OAI gates replaced); top not run (330 in the frozen top) | run 42, `make eco-checks-lane`; `make kit-update` |
-| kit update, lane sign-off with the frozen limits | SIGNOFF PASS | PASS: setup +8.2 ps, hold +5.3 ps, slew 0.280 ns, drop 0.26% VDD and 0.20% VSS | run 45 |
-| kit update, share of cells changed | reported | lane 21.0% (2,625 added, 2,618 resized of 25,001); top and whole block not yet run | run 42 |
+| kit update, lane sign-off with the frozen limits | SIGNOFF PASS | FAIL: setup +11.5 ps, hold -1.8 ps at FF at 1 endpoint (miss); run 49 passed on an earlier database that the rebuild replaced | run 56 (`runs/kit_eco_clock.rst`) |
+| kit update, share of cells changed | reported | lane 21.0% (2,625 added, 2,618 resized of 25,001); top and whole block not yet run | runs 42, 55 |
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
 - The top's detailed route converges in seven passes: 2 h 17 min on twelve threads on the earlier machine (run 33), 60 minutes on the present one (run 36), holding 27.9 GB at peak. A router cannot share the machine with a second router or a full sign-off.
 - Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. A non-default rule for the leaf nets on the upper layers has not been tried.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). The stage takes 71 to 83 minutes, nearly all on one thread in hold repair.
-- The top's ECO on the routed database (`make top-eco`) closed hold at FF on run 36 (-50.8 to -0.2 ps) and cut the slew faults at SS from 587 to 82, but setup fell by 8 ps and its router stalled at 1,760 markers for 58 passes after a restart on a pin without access point (run 43), so it is not part of `top-final`. The lane's kit ECO stalled the same way at 685 markers (run 42), which sign-off's routing check and its DRC on 36 of 140 windows do not find; that difference has not been traced.
+- The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on the clock nets and moved hold on a scan path below zero (runs 53 to 56), so a hold repair on the routed ECO is still to be written. The top's ECO is part of `top-final` since run 48, which was cut off in its router's second pass when the machine was shut down. The new machine started with an empty build folder: the lane was rebuilt and signed off again with the same figures (runs 50 and 51), and the top was rebuilt to its global-route stage (run 52, run 35's figures), so the top has no routed database on this machine yet.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
-- `flow/scripts/stage_hash.tcl` reads a section name of two words, such as `CLOCK TREE`, as two names, so the settings in that section of `flow/*/route.mk` do not enter the tree stage's hash (the scripts it sources do). A changed `CTS_ARGS` would therefore not rebuild the tree. Fixing it changes the tree stage's hash at both levels and rebuilds both from the tree on, so it waits for the next run that rebuilds the tree anyway.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
 - Flat timing, scan shift and the four-state reset check have not run on the ECO'd netlists yet.
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
