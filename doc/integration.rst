@@ -180,4 +180,4 @@ top clocks               run 37: port skew 59.7 ps at SS against 45 ps (21 of 29
                          60 ps at 3 register pins of lane 5's link at TT.
 =======================  ========================================================================
 
-The lane's kit-update ECO signs off with the frozen limits (run 45), though its detailed router still counted 685 markers that sign-off does not find. The top's kit-update ECO has not run, so ``make handoff-lane-eco`` (run on 2026-12-23) is the only ECO'd hand-off written so far, and the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 42).
+The lane's kit-update ECO routes clean but misses hold at FF by 1.8 ps at one endpoint in its sign-off with the frozen limits (run 56), so it is not signed off. The top's kit-update ECO has not run, so ``make handoff-lane-eco`` (run on 2026-12-23) is the only ECO'd hand-off written so far, and the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 42).
