@@ -84,4 +84,17 @@ Not run in this pass: the top's detailed route, its ECO and sign-off, ``make kit
 Trials on the top's tree
 ------------------------
 
-A trial in the tree stage (``FLOW_VARIANT=dev12p``, four threads, not committed) gave each group of at most eight port registers its own leaf buffer, hung on the nearby leaf that arrives nearest the mean of every register. On placement estimates the port registers went from -50.1 to +31.9 ps around that mean at SS (4 over 45 ps) to -7.5 to +36.5 ps (none over), and at FF from -12.9 to +42.3 ps to -11.5 to +44.0 ps. The late side at FF is the DMA's gate ``u_dma/_10377_`` and the port-8 gate, whose whole subtrees arrive late, and the new leaves cannot mend that. The tree's repair added 730 fewer hold buffers, but setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables, and hold from +3.9 to -22.2 ps. Its global route did not finish, so it was not judged there and not kept. A trial of a non-default rule on the clock nets (``dev12n``) ran its global route, but its figures were not read in this pass. The tree stage's own re-homing (``top_clock_rehome.tcl``) aims the port registers at their own mean, while the port budgets count from the mean of every register, about 14 ps away on run 35; that has not been changed.
+A trial in the tree stage (``FLOW_VARIANT=dev12p``, four threads, not committed) gave each group of at most eight port registers its own leaf buffer, hung on the nearby leaf that arrives nearest the mean of every register. On placement estimates the port registers went from -50.1 to +31.9 ps around that mean at SS (4 over 45 ps) to -7.5 to +36.5 ps (none over), and at FF from -12.9 to +42.3 ps to -11.5 to +44.0 ps. The late side at FF is the DMA's gate ``u_dma/_10377_`` and the port-8 gate, whose whole subtrees arrive late, and the new leaves cannot mend that. The tree's repair added 730 fewer hold buffers, but setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables, and hold from +3.9 to -22.2 ps. Its global route did not finish, so it was not judged there and not kept. A trial of non-default rules on the clock nets (``dev12n``, four threads, not committed) ran against a control (``dev12a``) that repeats run 35's figures before the repair. The leaf nets got double spacing on M4 to M7 and the upper nets double width and spacing, and the leaf nets were routed again on M4 to M7 after the signal nets, since the global router's clock layer range leaves out nets that drive registers. Read on the global routes, without repair:
+
+===========================================  ==================  ==================
+figure (core_clk)                            control             trial
+===========================================  ==================  ==================
+port registers, late side at SS / FF         +70.8 / +56.7 ps    +155.8 / +134.3 ps
+port registers over 45 ps                    13                  22
+worst clock slew at SS                       253.1 ps            127.0 ps
+setup at SS (endpoints)                      -130.9 ps (44)      -425.5 ps (108)
+hold at FF (endpoints)                       -206.5 ps (1,238)   -138.4 ps (593)
+wire                                         1.909 m             2.056 m
+===========================================  ==================  ==================
+
+The leaf wire moved from M2 and M3 to M4 and M5 and halved the clock slew, but 20 upper nets came out with 857 um on M2 and M3 after the second pass (``clknet_4_0__leaf_core_clk_regs`` 145 um, 160 ps of wire delay), which spread the port registers and cost 295 ps of setup on the reset tree. That cause has not been traced, and the trial was not kept. The next trial is the upper nets' rule alone in one full global route. On the control the leaf nets run 1.37 times their half-perimeter at the median and 2.18 at worst, less than the two to three times seen on the detailed routes. The tree stage's own re-homing (``top_clock_rehome.tcl``) aims the port registers at their own mean, while the port budgets count from the mean of every register, about 14 ps away on run 35; that has not been changed.
