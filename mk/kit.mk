@@ -56,8 +56,11 @@ KIT_LANE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(KIT_LANE_CONFIG) $(KIT_SETTINGS) NU
   SHG_RTL_DIR=$(abspath $(LANE_RTL_DIR)) SHG_SDC=$(abspath $(LANE_SDC))
 KIT_LANE_ECO_INPUTS = $(KIT_LANE_CONFIG) "{KIT ECO}" -stamp $(KIT_DIR)/kit.hash \
   -stamp $(LANE_RESULTS)/6_final.hash -file $(KIT_SCRIPTS)/kit_eco.tcl
+# The hold repair on the routed ECO's own extracted parasitics.
+KIT_LANE_HOLD_INPUTS = $(KIT_LANE_CONFIG) "{KIT ECO}" -stamp $(KIT_LANE_RESULTS)/6_1_kit_eco.hash \
+  -file $(KIT_SCRIPTS)/kit_eco_hold.tcl
 KIT_LANE_FINAL_INPUTS = $(FLOW_ROOT)/flow/shg_lane/route.mk FINISHING \
-  -stamp $(KIT_LANE_RESULTS)/6_1_kit_eco.hash -file $(KIT_SCRIPTS)/lane_final_timing.tcl
+  -stamp $(KIT_LANE_RESULTS)/6_2_kit_hold.hash -file $(KIT_SCRIPTS)/lane_final_timing.tcl
 KIT_LANE_GDS_INPUTS = $(FLOW_ROOT)/flow/shg_lane/route.mk FINISHING -stamp $(KIT_LANE_RESULTS)/6_final.hash
 KIT_LANE_VIEWS_INPUTS = $(FLOW_ROOT)/flow/shg_lane/route.mk FINISHING \
   -stamp $(KIT_LANE_RESULTS)/6_final.hash -file $(KIT_SCRIPTS)/lane_views.tcl
@@ -72,7 +75,8 @@ kit_lane_view = LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS='$(call lane_view_libs,$(2)
 
 .PHONY: lane-kit-eco
 lane-kit-eco: kit-rules lane-final
-	$(call flow_stage,$(KIT_LANE_RESULTS)/6_1_kit_eco.hash,$(KIT_LANE_ECO_INPUTS),$(KIT_LANE_RESULTS)/6_1_fill.odb,$(call kit_copy_frozen,$(LANE_RESULTS),$(KIT_LANE_RESULTS)) && $(KIT_LANE_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco.tcl RUN_LOG_NAME_STEM=6_1_kit_eco)
+	$(call flow_stage,$(KIT_LANE_RESULTS)/6_1_kit_eco.hash,$(KIT_LANE_ECO_INPUTS),$(KIT_LANE_RESULTS)/6_1_kit_eco.odb,$(call kit_copy_frozen,$(LANE_RESULTS),$(KIT_LANE_RESULTS)) && $(KIT_LANE_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco.tcl RUN_LOG_NAME_STEM=6_1_kit_eco)
+	$(call flow_stage,$(KIT_LANE_RESULTS)/6_2_kit_hold.hash,$(KIT_LANE_HOLD_INPUTS),$(KIT_LANE_RESULTS)/6_1_fill.odb,rm -f $(KIT_LANE_RESULTS)/6_1_fill.odb && $(KIT_LANE_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco_hold.tcl RUN_LOG_NAME_STEM=6_2_kit_hold)
 	$(call flow_stage,$(KIT_LANE_RESULTS)/6_final.hash,$(KIT_LANE_FINAL_INPUTS),$(KIT_LANE_RESULTS)/6_final.odb,rm -f $(KIT_LANE_RESULTS)/6_final.odb && cp $(KIT_LANE_RESULTS)/6_1_fill.sdc $(KIT_LANE_RESULTS)/6_final.sdc && $(KIT_LANE_ORFS) do-6_report)
 	$(call flow_stage,$(KIT_LANE_RESULTS)/6_final_gds.hash,$(KIT_LANE_GDS_INPUTS),$(KIT_LANE_RESULTS)/6_final.gds,rm -f $(KIT_LANE_RESULTS)/6_final.gds && $(KIT_LANE_ORFS) do-gds)
 	$(call flow_stage,$(KIT_LANE_RESULTS)/6_views.hash,$(KIT_LANE_VIEWS_INPUTS),$(KIT_LANE_RESULTS)/shg_lane_fast.lib,grep -v '^set_driving_cell' $(KIT_LANE_RESULTS)/6_final.sdc > $(KIT_LANE_RESULTS)/6_views.sdc && rm -f $(KIT_LANE_RESULTS)/shg_lane.lef $(KIT_LANE_RESULTS)/shg_lane_*.lib && $(call kit_lane_view,slow,SS) && $(call kit_lane_view,typical,TT) && $(call kit_lane_view,fast,FF))
@@ -87,8 +91,10 @@ KIT_TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(KIT_TOP_CONFIG) $(KIT_SETTINGS) NUM_
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 KIT_TOP_ECO_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_DIR)/kit.hash \
   -stamp $(TOP_RESULTS)/6_final.hash -stamp $(KIT_LANE_RESULTS)/6_views.hash -file $(KIT_SCRIPTS)/kit_eco.tcl
+KIT_TOP_HOLD_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_TOP_RESULTS)/6_1_kit_eco.hash \
+  -file $(KIT_SCRIPTS)/kit_eco_hold.tcl
 KIT_TOP_FINAL_INPUTS = $(FLOW_ROOT)/flow/shg_top/route.mk FINISHING \
-  -stamp $(KIT_TOP_RESULTS)/6_1_kit_eco.hash -file $(KIT_SCRIPTS)/lane_final_timing.tcl \
+  -stamp $(KIT_TOP_RESULTS)/6_2_kit_hold.hash -file $(KIT_SCRIPTS)/lane_final_timing.tcl \
   -file $(KIT_SCRIPTS)/top_layer_rc.tcl
 KIT_TOP_GDS_INPUTS = $(FLOW_ROOT)/flow/shg_top/route.mk FINISHING -stamp $(KIT_TOP_RESULTS)/6_final.hash \
   -stamp $(KIT_LANE_RESULTS)/6_final_gds.hash
@@ -97,7 +103,8 @@ KIT_TOP_GDS_INPUTS = $(FLOW_ROOT)/flow/shg_top/route.mk FINISHING -stamp $(KIT_T
 top-kit-eco: lane-kit-eco top-final
 	@cmp $(LANE_RESULTS)/shg_lane.lef $(KIT_LANE_RESULTS)/shg_lane.lef || \
 	  { echo "The ECO'd lane's LEF differs from the frozen lane's, which the top holds."; exit 1; }
-	$(call flow_stage,$(KIT_TOP_RESULTS)/6_1_kit_eco.hash,$(KIT_TOP_ECO_INPUTS),$(KIT_TOP_RESULTS)/6_1_fill.odb,$(call kit_copy_frozen,$(TOP_RESULTS),$(KIT_TOP_RESULTS)) && $(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco.tcl RUN_LOG_NAME_STEM=6_1_kit_eco)
+	$(call flow_stage,$(KIT_TOP_RESULTS)/6_1_kit_eco.hash,$(KIT_TOP_ECO_INPUTS),$(KIT_TOP_RESULTS)/6_1_kit_eco.odb,$(call kit_copy_frozen,$(TOP_RESULTS),$(KIT_TOP_RESULTS)) && $(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco.tcl RUN_LOG_NAME_STEM=6_1_kit_eco)
+	$(call flow_stage,$(KIT_TOP_RESULTS)/6_2_kit_hold.hash,$(KIT_TOP_HOLD_INPUTS),$(KIT_TOP_RESULTS)/6_1_fill.odb,rm -f $(KIT_TOP_RESULTS)/6_1_fill.odb && $(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_SCRIPTS)/kit_eco_hold.tcl RUN_LOG_NAME_STEM=6_2_kit_hold)
 	$(call flow_stage,$(KIT_TOP_RESULTS)/6_final.hash,$(KIT_TOP_FINAL_INPUTS),$(KIT_TOP_RESULTS)/6_final.odb,rm -f $(KIT_TOP_RESULTS)/6_final.odb && cp $(KIT_TOP_RESULTS)/6_1_fill.sdc $(KIT_TOP_RESULTS)/6_final.sdc && $(KIT_TOP_ORFS) do-6_report)
 	$(call flow_stage,$(KIT_TOP_RESULTS)/6_final_gds.hash,$(KIT_TOP_GDS_INPUTS),$(KIT_TOP_RESULTS)/6_final.gds,rm -f $(KIT_TOP_RESULTS)/6_final.gds && $(KIT_TOP_ORFS) do-gds)
 	$(call kit_count,frozen $(TOP_RESULTS)/6_final.odb kit_eco $(KIT_TOP_RESULTS)/6_final.odb,kit_eco,$(TOP_RESULTS)/6_final.odb $(KIT_TOP_RESULTS)/6_final.odb,$(KIT_TOP_RESULTS)/kit_changes.txt)

@@ -354,8 +354,10 @@ if { [tcl::mathop::+ {*}[dict values $banned_after]] > 0 } {
   utl::error FLW 1112 "Banned cells remain after the ECO: $banned_after"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The hold repair on this database's own parasitics follows in a stage of
+# its own (kit_eco_hold.tcl), which writes 6_1_fill.odb.
+orfs_write_db $::env(RESULTS_DIR)/6_1_kit_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_kit_eco.sdc
 
 # REPORT
 define_process_corner -ext_model_index 0 X
