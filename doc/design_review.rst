@@ -176,8 +176,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-24
      - Setup on the DMA's input paths (-171.7 ps in run 37) comes from hold buffers on those paths, because the port registers spread around the mean clock arrival that the port budgets count from (59.7 ps at SS, 85.3 ps at FF against 45 ps) and every input has a minimum delay of 0.
      - high
-     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44); balanced branches of their own for the port registers have not been built yet.
-     - runs 35, 39, run 43, run 44
+     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44). A trial in the tree stage (``dev12p``, not kept) gave each group of at most eight port registers a leaf buffer of its own on the nearby leaf nearest the mean of every register: on placement estimates no port register stood over 45 ps at SS (-50.1 to +31.9 ps became -7.5 to +36.5 ps), but the late side at FF stayed at +44 ps, where the DMA's and the port-8 slice's clock gates carry whole late subtrees, and setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables; it was not judged at global route. The tree stage's re-homing aims the port registers at their own mean, about 14 ps from the mean of every register that the budgets count from; not yet changed.
+     - runs 35, 39, run 43, run 44; ``runs/kit_eco_clock.rst`` (trials)
    * - DR-25
      - The clock gates of the DMA's output load and of the port-8 slice's input see their clock 112 to 147 ps ahead of their registers (run 36), and their enables come from ``dma_out_ready`` and ``dma_in_valid`` through two gates, so they miss setup at SS by 30.8 and 21.5 ps.
      - medium
@@ -186,8 +186,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-26
      - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
      - medium
-     - Not tried in this pass: a non-default rule on the upper layers for the leaf nets, routed ahead of the signal nets, is the next attempt on the tree and global-route stages. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT (run 44).
-     - run 44 (clocks)
+     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT (run 44).
+     - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials)
    * - DR-27
      - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.
      - medium
@@ -196,8 +196,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-28
      - The top's ECO (``make top-eco``) was outside ``top-final``, and its count of added cells (9,425 against the repair's 1,788 in run 33) was not explained.
      - medium
-     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers, so the ECO stays outside ``top-final`` until it routes clean.
-     - run 43
+     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers on the changed nets alone, so the ECO now takes every signal net's wiring off and routes from the global routes, and it is part of ``top-final`` (commit 3cf720e). Its first full run (run 48) was cut off in the router's second pass, so its count from the databases is still to come.
+     - run 43; run 48 (``runs/eco_route.rst``)
    * - DR-29
      - Flat timing misses by 218.4 ps setup and 50.8 ps hold (run 36), and hold from the port-2 slice into lane 2 by 40.3 ps.
      - high
@@ -213,3 +213,8 @@ After the first full pass at both levels, the reports, scripts and run records o
      - low
      - The specification defines the 52% on the placed, scan-inserted netlist with the banks, before the clock tree, and gives 50.6% placed (``make lane-check``) and 54.4% routed (``make lane-targets``) on the current lane build.
      - ``make lane-check`` and ``lane-targets`` on the lane of run 38
+   * - DR-32
+     - The kit ECO repairs hold before it routes every signal net again, and the new wiring moves the coupling of every net, the clock nets included, so hold on a short scan path fell to -1.8 ps at FF after the route (run 56), below the repair's 6 ps margin.
+     - high
+     - Keeping the clock wiring did not mend it (run 55). A second stage repairs hold on the routed ECO's own extracted parasitics, legalizes the new cells with every other cell locked and routes only the changed nets; on the lane 7 buffers and 15 nets took hold to +5.7 ps, and the ECO'd lane signs off (run 61). The top's kit ECO runs the same stage but has not run.
+     - runs 55, 56, 59 to 61 (``runs/kit_eco_hold.rst``)

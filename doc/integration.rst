@@ -180,4 +180,4 @@ top clocks               run 37: port skew 59.7 ps at SS against 45 ps (21 of 29
                          60 ps at 3 register pins of lane 5's link at TT.
 =======================  ========================================================================
 
-The lane's kit-update ECO routes clean but misses hold at FF by 1.8 ps at one endpoint in its sign-off with the frozen limits (run 56), so it is not signed off. The top's kit-update ECO has not run, so ``make handoff-lane-eco`` (run on 2026-12-23) is the only ECO'd hand-off written so far, and the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 42).
+The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). The ECO'd lane's hand-off written earlier (``make handoff-lane-eco``) is of the database before the hold stage and has not been written again. The top's kit-update ECO has not run, so the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 60: 2,632 cells added and 2,618 resized of 25,001).

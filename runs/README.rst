@@ -577,3 +577,53 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - drc passes (sampled windows)
      - 
      - ``kit_eco_clock.rst``: SIGNOFF FAIL on slack, in pending
+   * - 57
+     - shg_top
+     - detailed route of run 52 (12 threads), then its timing read on extracted parasitics
+     - -192.4
+     - -8.0 ns
+     - -50.8
+     - 
+     - 0 router markers after seven passes (24,480 in the first)
+     - 1.82 m wire, 764,601 vias
+     - ``kit_eco_hold.rst``: repeats run 36
+   * - 58
+     - shg_top
+     - global-route stage with the port registers aimed at the mean of every register, stopped before its repair (trial, ``FLOW_VARIANT=dev13r``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port registers -6.1 to +82.1 ps about the mean (run 52: -6.4 to +83.3)
+     - ``kit_eco_hold.rst``: not kept
+   * - 59
+     - shg_lane
+     - hold stage on run 55's routed kit ECO (trial, ``FLOW_VARIANT=dev13h``, 3 threads)
+     - +13.7
+     - 0
+     - +5.7
+     - 
+     - 0 router markers (second attempt, after DRT-1231)
+     - 7 hold buffers
+     - ``kit_eco_hold.rst``
+   * - 60
+     - shg_lane
+     - kit ECO with the hold stage in the flow (``make lane-kit-eco KIT_THREADS=12``)
+     - +13.7
+     - 0
+     - +5.7
+     - 
+     - 0 router markers in both stages
+     - 2,632 added, 2,618 resized (21.0%)
+     - ``kit_eco_hold.rst``
+   * - 61
+     - shg_lane
+     - ``signoff run`` of run 60 with ``signoff/shg_lane_eco.toml``
+     - +10.1
+     - 0
+     - +5.5
+     - 
+     - drc passes (sampled windows)
+     - 
+     - ``kit_eco_hold.rst``: SIGNOFF PASS

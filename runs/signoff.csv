@@ -15,19 +15,19 @@ shg_lane,timed_endpoints,21018
 shg_lane,wire_length_um,175214
 shg_lane_eco,bench_load_latency,9
 shg_lane_eco,bench_sheet_cycles,49
-shg_lane_eco,cell_area_um2,3699.54
+shg_lane_eco,cell_area_um2,3700.05
 shg_lane_eco,core_area_um2,11974.3
 shg_lane_eco,die_area_um2,12664.8
-shg_lane_eco,eco_changed_pct,20.9945
+shg_lane_eco,eco_changed_pct,21.0225
 shg_lane_eco,excepted_endpoints,0
 shg_lane_eco,exceptions,4
-shg_lane_eco,hold_slack_ns,-0.001767
+shg_lane_eco,hold_slack_ns,0.005524
 shg_lane_eco,period_ns,0.909
-shg_lane_eco,power_mw,24.2627
-shg_lane_eco,setup_slack_ns,0.01149
+shg_lane_eco,power_mw,24.2639
+shg_lane_eco,setup_slack_ns,0.010093
 shg_lane_eco,synth_cells,21224
 shg_lane_eco,timed_endpoints,21018
-shg_lane_eco,wire_length_um,175754
+shg_lane_eco,wire_length_um,175758
 shg_top,bench_busy_from_ns,2550
 shg_top,bench_busy_to_ns,3204
 shg_top,bench_load_latency,9

@@ -14,9 +14,9 @@ The top (876 x 218 um, run 33) has the eight lanes in a row, the crossbar strip 
 
 The lane goes from RTL to GDS with `make`, including the ECO on the routed lane (`make lane-eco`), and `signoff run` gives **SIGNOFF PASS** for the lane's own build with every check (run 24: setup +24.5 ps, hold +4.2 ps; run 38 repeated it on a new machine).
 
-The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`).
+The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`). On this machine the route was rebuilt (run 57) and repeats run 36's timing to the digit (setup -192.4 ps at SS, hold -50.8 ps at FF on its extracted parasitics); the top's ECO in `top-final` and the top's sign-off have not run on it.
 
-The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaces all 2,618 such gates and changes 21.0% of the lane's cells. The ECO now routes every signal net again from the global routes, which converges (0 markers, runs 53 and 55), but the new wiring moves hold on short scan paths, and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules fails on one endpoint by 1.8 ps of hold at FF (run 56, SIGNOFF FAIL, in `signoff/pending`; every other check passes). The ECO'd lane is therefore not signed off. The top's ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
+The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaces all 2,618 such gates and changes 21.0% of the lane's cells. The ECO routes every signal net again from the global routes, which converges (0 markers, runs 55 and 60), and the new wiring moved hold on a short scan path to -1.8 ps at FF (run 56). A second stage now repairs hold on the routed ECO's own extracted parasitics and routes only the changed nets (7 buffers, 15 nets, run 60), and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules gives **SIGNOFF PASS** for the ECO'd lane (run 61: setup +10.1 ps, hold +5.5 ps, 21.0% of cells changed). Scan shift and the four-state reset check pass on the ECO'd lane's netlist (run 62). The top's kit ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,18 +43,18 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 | top static IR drop | 1.6% per rail | 1.31% VDD, 1.48% VSS from the bumps, worst at lane 0, with each lane drawing the 24.13 mW of its own run (227.3 mW in all) | top runs 40, 44 |
 | timing flat across the hierarchy | at least 0 | -218.4 ps setup at SS, -50.8 ps hold at FF in func and in shift (miss); across the lane boundary hold misses by 40.3 ps from the port-2 slice to lane 2 and is met from the lanes to the strip (run 33: misses of 62.3 and 90.1 ps) | `make flat-timing` on top run 36 |
 | kit update, banned instances | none at either level | lane 0 (2,618 AOI and OAI gates replaced); top not run (330 in the frozen top) | run 42, `make eco-checks-lane`; `make kit-update` |
-| kit update, lane sign-off with the frozen limits | SIGNOFF PASS | FAIL: setup +11.5 ps, hold -1.8 ps at FF at 1 endpoint (miss); run 49 passed on an earlier database that the rebuild replaced | run 56 (`runs/kit_eco_clock.rst`) |
-| kit update, share of cells changed | reported | lane 21.0% (2,625 added, 2,618 resized of 25,001); top and whole block not yet run | runs 42, 55 |
+| kit update, lane sign-off with the frozen limits | SIGNOFF PASS | PASS: setup +10.1 ps at SS, hold +5.5 ps at FF, drop 0.26% (run 56 before the hold stage: hold -1.8 ps, FAIL) | run 61 (`runs/kit_eco_hold.rst`) |
+| kit update, share of cells changed | reported | lane 21.0% (2,632 added, 2,618 resized of 25,001); top and whole block not yet run | runs 60, 61 |
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
-- The top's detailed route converges in seven passes: 2 h 17 min on twelve threads on the earlier machine (run 33), 60 minutes on the present one (run 36), holding 27.9 GB at peak. A router cannot share the machine with a second router or a full sign-off.
-- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. A non-default rule for the leaf nets on the upper layers has not been tried.
+- The top's detailed route converges in seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36) and 1 h 42 min (run 57) on three machines, holding 27.9 GB at peak. A router cannot share the machine with a second router or a full sign-off.
+- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side is one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads see their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA; splitting it has not been tried.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). The stage takes 71 to 83 minutes, nearly all on one thread in hold repair.
-- The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on the clock nets and moved hold on a scan path below zero (runs 53 to 56), so a hold repair on the routed ECO is still to be written. The top's ECO is part of `top-final` since run 48, which was cut off in its router's second pass when the machine was shut down. The new machine started with an empty build folder: the lane was rebuilt and signed off again with the same figures (runs 50 and 51), and the top was rebuilt to its global-route stage (run 52, run 35's figures), so the top has no routed database on this machine yet.
+- The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on every net and moved hold on a scan path below zero (runs 53 to 56); the kit ECO's hold stage on the routed database mends that on the lane (runs 60, 61), and has not run at the top. Its router stops once on a pin without access point (DRT-1231) and converges on the second attempt. The top's ECO is part of `top-final` since run 48, which was cut off in its router's second pass; it has not yet completed on any machine. The top's route was rebuilt on this machine with run 36's figures (run 57), so `top-final` can start from it.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
-- Flat timing, scan shift and the four-state reset check have not run on the ECO'd netlists yet.
+- Flat timing has not run on the ECO'd netlists, and scan shift and the reset check not on the ECO'd top, which does not exist yet; `make eco-netlist-checks` therefore fails on the missing top (run 62).
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top, with the new scoreboard flags, the draw left four survivors. The bench gained a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows, which catch the forced flag of cell 1, row 12 (mutant 22). Two are equivalent: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads, and write-queue entry 5 taking the high word in bank 0 (mutant 107), which only ever holds rows whose second beat puts it there. A port digest of every cycle matched a control build over the ten runs and stress seeds 3 to 16. The fourth releases every core reset one cycle earlier (mutant 12), inside the interface's bound of 8 cycles.
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. A top mutant draw on the new RTL passed with the three survivors listed above (9, 12 and 107).
@@ -80,7 +80,7 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make lane-signoff`, `top-signoff` | `signoff run` with every check; figures go to `runs/signoff.csv` |
 | `make top-eco` | the ECO on the routed top (repair on its extracted parasitics, every signal net routed again from the global routes, fill); part of `top-final` since run 48 |
 | `make kit-update` | the banned cells and their replacements from the kit's Liberty, the scaled layer RC and extraction rules, and the banned instances in the frozen databases |
-| `make lane-kit-eco`, `top-kit-eco` | the kit ECO on each frozen level, with final report, GDS and (lane) timing views |
+| `make lane-kit-eco`, `top-kit-eco` | the kit ECO on each frozen level (`6_1_kit_eco`), then hold repair on its routed, extracted database with only the changed nets routed again (`6_2_kit_hold`), final report, GDS and (lane) timing views |
 | `make lane-kit-signoff`, `top-kit-signoff` | `signoff run` of `signoff/shg_lane_eco.toml` and `shg_top_eco.toml` |
 | `make eco-checks` | no banned instance, macros, outline and pins as frozen, the share changed (lane, top, block), and the floorplan targets on the ECO'd levels (`eco-checks-fault`) |
 | `make eco-netlist-checks` | flat timing, scan shift and the four-state reset check on the ECO'd netlists (`flat-timing-eco-fault`, `scan-shift-eco-fault`, `reset-xcheck-eco-fault`) |
