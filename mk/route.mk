@@ -104,7 +104,7 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl \
   -file $(LANE_SCRIPTS)/top_pre_grt.tcl -file $(LANE_SCRIPTS)/top_channel_cells.tcl \
   -file $(LANE_SCRIPTS)/top_post_grt.tcl -file $(LANE_SCRIPTS)/top_clock_rehome.tcl \
-  -file $(LANE_SCRIPTS)/top_grt_repair.tcl
+  -file $(LANE_SCRIPTS)/top_grt_repair.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
   -stamp $(TOP_RESULTS)/6_1_eco.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
@@ -135,7 +135,7 @@ TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 TOP_ECO_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/5_route.hash \
-  -file $(LANE_SCRIPTS)/top_eco.tcl
+  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl
 
 .PHONY: top-eco
 top-eco: top-route

@@ -178,88 +178,10 @@ foreach port [$block getBTerms] {
 eco_count ports
 
 # HOLD BUFFERS ON SETUP PATHS
-# Hold repair before the route padded paths whose hold the routed top no
-# longer needs: on run 36 the DMA's input paths carry up to six hold buffers
-# and miss setup by 171.7 ps at SS, while their hold slack is 62 ps at FF.
-# A hold buffer on a path within the setup margin of failing is bypassed
-# where every path through it keeps the hold margin at each corner after
-# losing the buffer's delay there (at most SHG_ECO_TRIM_DELAYS, ps). Its
-# loads move to its input net, and it is deleted. Worst slack through a pin
-# at a corner, in ps:
-proc eco_slack_through { pin corner side } {
-  with_output_to_variable text [list report_checks -through $pin -path_delay $side \
-    -scenes $corner -format end -group_path_count 1 -endpoint_path_count 1]
-  set found 1e9
-  foreach line [split $text "\n"] {
-    if { [regexp {^\S+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> slack] } {
-      set found [expr { min($found, $slack) }]
-    }
-  }
-  return $found
-}
-
-proc eco_bypass { inst } {
-  set input NULL
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    if { [$iterm isInputSignal] } {
-      set input [$iterm getNet]
-    } elseif { [$iterm isOutputSignal] } {
-      set output [$iterm getNet]
-    }
-  }
-  if { $input == "NULL" || $output == "NULL" || [llength [$output getBTerms]] > 0 } {
-    return 0
-  }
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  return 1
-}
-
-set trim_delays $::env(SHG_ECO_TRIM_DELAYS)
-foreach corner $::env(CORNERS) {
-  if { ![dict exists $trim_delays $corner] } {
-    utl::error FLW 1007 "SHG_ECO_TRIM_DELAYS gives no delay for the corner $corner."
-  }
-}
-set candidates {}
-foreach inst [$block getInsts] {
-  if { [regexp {(^|/)hold\d+$} [$inst getName]] } {
-    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-    if { $slack != "INF" && $slack * 1e12 < $::env(SHG_ECO_SETUP_MARGIN) } {
-      lappend candidates [list $slack [$inst getName]]
-    }
-  }
-}
-set trimmed 0
-foreach candidate [lsort -real -index 0 $candidates] {
-  set name [lindex $candidate 1]
-  set pin [get_pins $name/Y]
-  set slack [get_property $pin slack_max]
-  if { $slack == "INF" || $slack * 1e12 >= $::env(SHG_ECO_SETUP_MARGIN) } {
-    continue
-  }
-  set keeps 1
-  foreach corner $::env(CORNERS) {
-    if { [eco_slack_through $pin $corner min] < [dict get $trim_delays $corner] + $::env(SHG_ECO_HOLD_MARGIN) } {
-      set keeps 0
-      break
-    }
-  }
-  if { $keeps && [eco_bypass [$block findInst $name]] } {
-    incr trimmed
-  }
-}
-utl::info FLW 1008 "$trimmed of [llength $candidates] hold buffers on paths within the setup margin taken out."
+# Hold buffers on paths within the setup margin of failing come out where
+# hold keeps its margin without them (hold_trim.tcl).
+source $::env(SHG_FLOW_DIR)/scripts/hold_trim.tcl
+hold_trim_run $block $::env(SHG_ECO_TRIM_DELAYS) $::env(SHG_ECO_SETUP_MARGIN) $::env(SHG_ECO_HOLD_MARGIN)
 eco_count trim
 
 repair_timing -setup -setup_margin $::env(SHG_ECO_SETUP_MARGIN) -verbose

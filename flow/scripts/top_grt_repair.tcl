@@ -48,6 +48,23 @@ grt_figures before
 repair_design -slew_margin $::env(SHG_GRT_SLEW_MARGIN) -cap_margin $::env(SHG_GRT_CAP_MARGIN) -verbose
 set design_cells [grt_cells]
 grt_figures design
+
+# The tree stage's hold repair worked on placement estimates. Its buffers on
+# paths that now miss setup come out where hold keeps its margin without
+# them (hold_trim.tcl), before setup and hold are repaired on the global
+# routes. The bypassed nets are routed again incrementally. On a copy of
+# run 36's routed top, the same bypass took setup at SS from -192.4 to
+# -75.4 ps with hold unchanged.
+source $::env(SHG_FLOW_DIR)/scripts/hold_trim.tcl
+global_route -start_incremental
+set trimmed [hold_trim_run $block $::env(SHG_GRT_TRIM_DELAYS) $::env(SHG_GRT_SETUP_MARGIN) \
+  $::env(SHG_GRT_HOLD_MARGIN)]
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_trim.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set trim_cells [grt_cells]
+grt_figures trim
 repair_timing -setup -setup_margin $::env(SHG_GRT_SETUP_MARGIN) -verbose
 set setup_cells [grt_cells]
 grt_figures setup
@@ -70,7 +87,7 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 grt_figures routed
-utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, setup %d, hold %d) in %d s." \
-  [expr { $hold_cells - $start_cells }] [expr { $design_cells - $start_cells }] \
-  [expr { $setup_cells - $design_cells }] [expr { $hold_cells - $setup_cells }] \
+utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, hold buffers out %d, setup %d, hold %d) in %d s." \
+  [expr { $hold_cells - $start_cells }] [expr { $design_cells - $start_cells }] $trimmed \
+  [expr { $setup_cells - $trim_cells }] [expr { $hold_cells - $setup_cells }] \
   [expr { [clock seconds] - $start_time }]]

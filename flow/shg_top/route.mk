@@ -65,6 +65,10 @@ export SHG_GRT_SLEW_MARGIN = 10
 export SHG_GRT_CAP_MARGIN = 10
 export SHG_GRT_SETUP_MARGIN = 5
 export SHG_GRT_HOLD_MARGIN = 6
+# The most delay (ps) that taking out one hold buffer removes from a path at
+# each corner (hold_trim.tcl): a BUFx2 with its wire took up to 44 ps at SS
+# and 20 ps at FF on run 36's DMA paths.
+export SHG_GRT_TRIM_DELAYS = slow 50 fast 25
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
