@@ -45,7 +45,27 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 grt_figures before
 
+# Each repair step is legalised and its nets routed again before the next,
+# and setup is repaired once more after hold. In run 35 one legalisation
+# after all three steps cost 156 ps of setup, 31 ps of hold and 162 slew
+# faults, which no later step on the global routes saw. A repair cell that
+# the resizer put in a channel between lanes moves up into the strip first,
+# as the cells of placement and the tree do (top_channel_cells.tcl).
+source $::env(SHG_FLOW_DIR)/scripts/top_channel_cells.tcl
+proc grt_legalise { name } {
+  global_route -start_incremental
+  set moved [top_move_channel_cells [ord::get_db_block]]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_$name.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  utl::info FLW 1024 "Repair step $name legalised; $moved cells moved from the channels into the strip."
+}
+
 repair_design -slew_margin $::env(SHG_GRT_SLEW_MARGIN) -cap_margin $::env(SHG_GRT_CAP_MARGIN) -verbose
+grt_legalise design
 set design_cells [grt_cells]
 grt_figures design
 
@@ -66,6 +86,7 @@ estimate_parasitics -global_routing
 set trim_cells [grt_cells]
 grt_figures trim
 repair_timing -setup -setup_margin $::env(SHG_GRT_SETUP_MARGIN) -verbose
+grt_legalise setup
 set setup_cells [grt_cells]
 grt_figures setup
 # Hold repair stops with an error once it has added its share of buffers
@@ -77,17 +98,13 @@ if { [catch { repair_timing -hold -setup_margin $::env(SHG_GRT_SETUP_MARGIN) \
   }
   utl::warn FLW 1023 "Hold repair on global routes stopped at its buffer limit: $message"
 }
+grt_legalise hold
 set hold_cells [grt_cells]
 grt_figures hold
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-
-estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SHG_GRT_SETUP_MARGIN) -verbose
+grt_legalise final
 grt_figures routed
-utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, hold buffers out %d, setup %d, hold %d) in %d s." \
-  [expr { $hold_cells - $start_cells }] [expr { $design_cells - $start_cells }] $trimmed \
+utl::info FLW 1022 [format "Repair on global routes: %d cells added (design %d, hold buffers out %d, setup %d, hold %d, setup again %d) in %d s." \
+  [expr { [grt_cells] - $start_cells }] [expr { $design_cells - $start_cells }] $trimmed \
   [expr { $setup_cells - $trim_cells }] [expr { $hold_cells - $setup_cells }] \
-  [expr { [clock seconds] - $start_time }]]
+  [expr { [grt_cells] - $hold_cells }] [expr { [clock seconds] - $start_time }]]
