@@ -98,7 +98,7 @@ TOP_CTS_INPUTS = $(TOP_ROUTE_CONFIG) "{CLOCK TREE}" \
   -stamp $(TOP_RESULTS)/3_place.hash -stamp $(LANE_RESULTS)/6_clock_arrival.hash -file $(TOP_SDC) \
   -file $(LANE_SCRIPTS)/top_cts_prepare.tcl -file $(LANE_SCRIPTS)/top_post_cts.tcl \
   -file $(LANE_SCRIPTS)/scan_unbuffer.tcl -file $(LANE_SCRIPTS)/scan_leaf_order.tcl \
-  -file $(LANE_SCRIPTS)/port_buffers.tcl \
+  -file $(LANE_SCRIPTS)/port_buffers.tcl -file $(LANE_SCRIPTS)/clock_split.tcl \
   -file $(LANE_SCRIPTS)/netlist_edit.tcl
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl \

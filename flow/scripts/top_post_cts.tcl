@@ -181,6 +181,8 @@ proc mean_arrival { pins } {
 }
 
 
+source $::env(SHG_FLOW_DIR)/scripts/clock_split.tcl
+
 # LATE BRANCHES
 # The tree builder can hang a few far sinks on a branch that serves the
 # strip, so that they arrive one or two hundred picoseconds after the rest.

@@ -28,6 +28,12 @@ export SHG_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export SHG_TRUNK_SEGMENT = 110
 # Height of the trunk above the lanes' north edge (um)
 export SHG_TRUNK_HEIGHT = 60
+# Where the register tree's last upper nets spread their loads' clock over
+# more than this (ps), each gets a buffer for every group of its loads
+# within the reach (um) (clock_split.tcl). On run 57's route one of them
+# spread 112 ps over 89 um, and the DMA sat at its far end.
+export SHG_CLOCK_SPLIT_SPREAD = 40
+export SHG_CLOCK_SPLIT_REACH = 25
 export SHG_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export SHG_BALANCE_STEP = 20
 # On the global routes, registers further than these from the mean clock
