@@ -258,39 +258,105 @@ foreach {layer adjustment} $::env(SHG_LAYER_ADJUSTMENTS) {
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-# An incremental route of the changed nets alone did not converge: on run
-# 36 it stalled at 1,760 markers after a restart on a pin without access
-# point (run 43), since the router's later passes do not rip up the old
-# wiring around a marker. Every signal net's wiring is therefore taken off
-# and the router works from the global routes above, as in the flow's own
-# detailed route. Placement, the lanes, the pins and the grid stay, and so
-# does the wiring of every clock net that the ECO did not touch.
-set cleared 0
-set clock_kept 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" } {
-    continue
-  }
-  if { [$net getSigType] == "CLOCK" } {
-    incr clock_kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-utl::info FLW 1005 "Wiring of $cleared signal nets taken off, $clock_kept clock nets kept;\
-  detailed routing from the global routes."
+# A route of the changed nets alone, around the kept wiring, converges on
+# a few nets (the lane's repair ECO routes about a hundred, the kit ECO's
+# hold stage fifteen) but stalled on thousands: on run 36 the top's ECO
+# changed 8,521 nets and its router stayed at 1,760 markers (run 43), since
+# the router's later passes do not rip up the old wiring around a marker.
+# Up to SHG_ECO_INCREMENTAL_NETS changed nets are therefore routed alone
+# first, for at most SHG_ECO_INCREMENTAL_PASSES passes. A pin without an
+# access point (DRT-1231) stops the router; the net of that pin and the
+# nets in the first pass's markers are then cleared and routed again, at
+# most three times, as in the kit ECO's hold stage. Where that fails or
+# leaves a marker, or with more changed nets, every signal net's wiring is
+# taken off and the router works from the global routes, as in the flow's
+# own detailed route. Placement, the lanes, the pins and the grid stay, and
+# so does the wiring of every clock net that the ECO did not touch.
 set_thread_count $::env(NUM_CORES)
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+proc eco_route_arguments { } {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  return $arguments
+}
 set drc_report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
-file delete {*}[glob -nocomplain $drc_report-*.rpt]
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$arguments
+set route_mode full
+set attempts 0
+set cleared 0
+if { [dict size $touched] <= $::env(SHG_ECO_INCREMENTAL_NETS) } {
+  set route_mode incremental
+  utl::info FLW 1041 "[dict size $touched] changed nets routed alone around the kept wiring."
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set attempts $attempt
+    file delete {*}[glob -nocomplain $drc_report-*.rpt]
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+        -droute_end_iter $::env(SHG_ECO_INCREMENTAL_PASSES) {*}[eco_route_arguments]
+    } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if { $attempt == 3 || $pins == {} } {
+      utl::warn FLW 1042 "Routing the changed nets alone stopped: $message"
+      set route_mode full
+      break
+    }
+    set nets {}
+    foreach { match pin } $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    }
+    if { [file exists $drc_report-1.rpt] } {
+      set file [open $drc_report-1.rpt]
+      foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
+        lappend nets [$block findNet $name]
+      }
+      close $file
+    }
+    set more 0
+    foreach net [lsort -unique $nets] {
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr more
+      }
+    }
+    incr cleared $more
+    utl::warn FLW 1043 "Detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access point;\
+      routing again with $more more nets cleared."
+  }
+  if { $route_mode == "incremental" && (![design_is_routed] || [drt::detailed_route_num_drvs] > 0) } {
+    utl::warn FLW 1044 "Routing the changed nets alone left [drt::detailed_route_num_drvs] markers."
+    set route_mode full
+  }
+}
+if { $route_mode == "full" } {
+  set cleared 0
+  set clock_kept 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    if { [$net getSigType] == "CLOCK" } {
+      incr clock_kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 1005 "Wiring of $cleared signal nets taken off, $clock_kept clock nets kept;\
+    detailed routing from the global routes."
+  set arguments [eco_route_arguments]
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  file delete {*}[glob -nocomplain $drc_report-*.rpt]
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$arguments
+  incr attempts
+}
 if { ![design_is_routed] } {
   utl::error FLW 1006 "The ECO left unrouted nets."
 }
@@ -316,6 +382,7 @@ puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -in
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
 puts $report "nets changed       [dict size $touched]"
+puts $report "route              $route_mode, $attempts attempts"
 puts $report "nets rerouted      $cleared"
 puts $report "router markers     $markers"
 puts $report ""

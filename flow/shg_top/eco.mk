@@ -14,3 +14,10 @@ export SHG_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # each corner: a BUFx2 with its wire took up to 44 ps at SS and 20 ps at FF
 # on run 36's DMA paths.
 export SHG_ECO_TRIM_DELAYS = slow 50 fast 25
+# Up to this many changed nets are routed alone around the kept wiring, for
+# at most this many router passes, before the ECO falls back to routing
+# every signal net from the global routes (top_eco.tcl). The lane's repair
+# ECO converges on about a hundred nets in four passes; run 43 stalled on
+# 8,521.
+export SHG_ECO_INCREMENTAL_NETS = 2000
+export SHG_ECO_INCREMENTAL_PASSES = 20

@@ -78,7 +78,7 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make lane-route`, `lane-eco`, `lane-final`, `lane-views` | the lane's clock tree and routing; the ECO on the routed lane (repair on its extracted parasitics, the changed nets routed again, fill); final report, GDS and timing views (one corner a session) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the same for the top, placed on the placed lane's views and timed on the routed lane's from the clock tree on |
 | `make lane-signoff`, `top-signoff` | `signoff run` with every check; figures go to `runs/signoff.csv` |
-| `make top-eco` | the ECO on the routed top (repair on its extracted parasitics, every signal net routed again from the global routes, fill); part of `top-final` since run 48 |
+| `make top-eco` | the ECO on the routed top (repair on its extracted parasitics; up to 2,000 changed nets routed alone around the kept wiring, otherwise or where that leaves a marker every signal net routed again from the global routes; fill); part of `top-final` since run 48 |
 | `make kit-update` | the banned cells and their replacements from the kit's Liberty, the scaled layer RC and extraction rules, and the banned instances in the frozen databases |
 | `make lane-kit-eco`, `top-kit-eco` | the kit ECO on each frozen level (`6_1_kit_eco`), then hold repair on its routed, extracted database with only the changed nets routed again (`6_2_kit_hold`), final report, GDS and (lane) timing views |
 | `make lane-kit-signoff`, `top-kit-signoff` | `signoff run` of `signoff/shg_lane_eco.toml` and `shg_top_eco.toml` |
