@@ -176,8 +176,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-24
      - Setup on the DMA's input paths (-171.7 ps in run 37) comes from hold buffers on those paths, because the port registers spread around the mean clock arrival that the port budgets count from (59.7 ps at SS, 85.3 ps at FF against 45 ps) and every input has a minimum delay of 0.
      - high
-     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44). A trial in the tree stage (``dev12p``, not kept) gave each group of at most eight port registers a leaf buffer of its own on the nearby leaf nearest the mean of every register: on placement estimates no port register stood over 45 ps at SS (-50.1 to +31.9 ps became -7.5 to +36.5 ps), but the late side at FF stayed at +44 ps, where the DMA's and the port-8 slice's clock gates carry whole late subtrees, and setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables; it was not judged at global route. The tree stage's re-homing aims the port registers at their own mean, about 14 ps from the mean of every register that the budgets count from; not yet changed.
-     - runs 35, 39, run 43, run 44; ``runs/kit_eco_clock.rst`` (trials)
+     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44). A trial in the tree stage (``dev12p``, not kept) gave each group of at most eight port registers a leaf buffer of its own on the nearby leaf nearest the mean of every register: on placement estimates no port register stood over 45 ps at SS (-50.1 to +31.9 ps became -7.5 to +36.5 ps), but the late side at FF stayed at +44 ps, where the DMA's and the port-8 slice's clock gates carry whole late subtrees, and setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables; it was not judged at global route. The tree stage's re-homing aims the port registers at their own mean, about 14 ps from the mean of every register that the budgets count from; not yet changed. The cause of the padding is the register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um (``clknet_4_0__leaf`` spread its loads over 112 ps on run 57's route, with the DMA at its far end): with a buffer for each group of their loads within 25 um (``clock_split.tcl``, run 66), hold before the repair on the global routes is -42.3 ps at FF in place of -206.5 ps, and the routed top (run 70) reads setup -36.8 ps at SS with the DMA's input paths no longer among the ten worst. Open at -36.8 ps until the top's ECO and sign-off have run on it.
+     - runs 35, 39, run 43, run 44; ``runs/kit_eco_clock.rst`` (trials); runs 65, 66, 70 (``runs/top_clock_split.rst``)
    * - DR-25
      - The clock gates of the DMA's output load and of the port-8 slice's input see their clock 112 to 147 ps ahead of their registers (run 36), and their enables come from ``dma_out_ready`` and ``dma_in_valid`` through two gates, so they miss setup at SS by 30.8 and 21.5 ps.
      - medium
@@ -186,8 +186,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-26
      - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
      - medium
-     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT (run 44).
-     - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials)
+     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. The upper nets of the last level are now split by a buffer for each group of their loads within 25 um (run 66): the port registers after the moves on the global routes lie between 650.9 and 699.9 ps, against 638.3 to 728.0 ps. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT on run 36 (run 44); not yet judged by sign-off on the new tree.
+     - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials); runs 65, 66 (``runs/top_clock_split.rst``)
    * - DR-27
      - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.
      - medium
@@ -218,3 +218,8 @@ After the first full pass at both levels, the reports, scripts and run records o
      - high
      - Keeping the clock wiring did not mend it (run 55). A second stage repairs hold on the routed ECO's own extracted parasitics, legalizes the new cells with every other cell locked and routes only the changed nets; on the lane 7 buffers and 15 nets took hold to +5.7 ps, and the ECO'd lane signs off (run 61). The top's kit ECO runs the same stage but has not run.
      - runs 55, 56, 59 to 61 (``runs/kit_eco_hold.rst``)
+   * - DR-33
+     - The top ECO's bypass of hold buffers on setup-failing paths judged each buffer's hold by a pattern that never matched the report's endpoint line, which names the cell after the pin, so every candidate passed the hold check; its setup test also multiplied slack in ps by 1e12, so that only paths that already failed were candidates.
+     - high
+     - Found on reading the script again for the repair on the global routes. The bypass is now one script (``hold_trim.tcl``) for both stages; it reads the endpoint line, stops on a report with neither an endpoint line nor ``No paths found``, and takes slack in ps. On a copy of the lane's global routes with a wide margin the old check bypassed 581 buffers and took hold to -38.8 ps, the new one 154 with hold unchanged. Run 48's bypass (31 of 65 buffers on run 36) ran with the old check, so its per-buffer hold test did nothing there; hold read on the copy after that bypass happened to be unchanged, and nothing of run 48 was kept.
+     - development run on the lane's global routes; run 64 (``runs/top_clock_split.rst``)

@@ -627,3 +627,83 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - drc passes (sampled windows)
      - 
      - ``kit_eco_hold.rst``: SIGNOFF PASS
+   * - 63
+     - both
+     - frozen lane rebuilt to its views and clock arrival (``make lane-abstract``, ``lane-clock``, 12 threads), top placed
+     - +23.5 (lane)
+     - 0
+     - +5.5 (lane)
+     - 
+     - 0 router markers (lane)
+     - 52 cells in the lane's repair ECO, as run 23
+     - ``top_clock_split.rst``
+   * - 64
+     - shg_top
+     - global-route stage with hold buffers taken out and each repair step legalised (commit f7e3068), stopped in its setup repair
+     - -130.9 on global routes
+     - 
+     - -204.4 on global routes
+     - 0
+     - 
+     - no hold buffer to take out
+     - ``top_clock_split.rst``: stopped for run 66
+   * - 65
+     - shg_top
+     - tree and global-route stage with the upper clock nets split, stopped before the repair (trial, ``FLOW_VARIANT=dev14s``)
+     - -93.5 on global routes
+     - 
+     - -42.3 on global routes
+     - 0
+     - 
+     - 49 split buffers; port registers 650.9 to 699.9 ps
+     - ``top_clock_split.rst``: taken into the flow
+   * - 66
+     - shg_top
+     - tree and global-route stage with the split (``make top-grt``, commit c597c0d)
+     - -20.9 on global routes
+     - 
+     - -0.9 on global routes
+     - 0
+     - 
+     - 4,636 repair cells; 102 slew faults at SS
+     - ``top_clock_split.rst``
+   * - 67
+     - shg_top
+     - global-route stage of ff51ba9 on run 64's tree (control, ``FLOW_VARIANT=dev14c``)
+     - -196.2 on global routes
+     - 
+     - -34.5 on global routes
+     - 0
+     - 
+     - 5,216 repair cells, as run 52
+     - ``top_clock_split.rst``: repeats run 52
+   * - 68
+     - shg_lane
+     - kit ECO with its hold stage (``make lane-kit-eco KIT_THREADS=12``)
+     - +13.7
+     - 0
+     - +5.7
+     - 
+     - 0 router markers in both stages
+     - 2,632 added, 2,618 resized (21.0%)
+     - ``top_clock_split.rst``: repeats run 60
+   * - 69
+     - shg_lane
+     - ``make lane-kit-signoff``: frozen and ECO'd lane, every check
+     - +24.5; +10.1
+     - 0
+     - +4.2; +5.5
+     - 
+     - drc passes (sampled windows)
+     - 
+     - ``top_clock_split.rst``: SIGNOFF PASS at both
+   * - 70
+     - shg_top
+     - detailed route of run 66 (12 threads), then its timing read on its own extraction
+     - -36.8
+     - -0.24 ns
+     - -21.9
+     - 
+     - 0 router markers after six passes (23,311 in the first)
+     - 1.80 m wire, 752,029 vias; 457 slew faults at SS
+     - ``top_clock_split.rst``

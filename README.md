@@ -14,7 +14,7 @@ The top (876 x 218 um, run 33) has the eight lanes in a row, the crossbar strip 
 
 The lane goes from RTL to GDS with `make`, including the ECO on the routed lane (`make lane-eco`), and `signoff run` gives **SIGNOFF PASS** for the lane's own build with every check (run 24: setup +24.5 ps, hold +4.2 ps; run 38 repeated it on a new machine).
 
-The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`). On this machine the route was rebuilt (run 57) and repeats run 36's timing to the digit (setup -192.4 ps at SS, hold -50.8 ps at FF on its extracted parasitics); the top's ECO in `top-final` and the top's sign-off have not run on it.
+The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`). In this pass the build folder was empty and both levels were built again. The register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um, now get a buffer for each group of their loads within 25 um (`flow/scripts/clock_split.tcl`), and the repair on the global routes legalises each step before the next. On the global routes hold before the repair went from -206.5 to -42.3 ps at FF, and after it setup reads -20.9 ps and hold -0.9 ps (run 52's flow on the same placement: -196.2 and -34.5 ps; runs 66, 67). The new route converged in six passes and 51 minutes (run 70); read on its own extraction it gives setup -36.8 ps at SS (total -0.24 ns, against -8.0 ns on run 57), hold -21.9 ps at FF at lane input pins and 457 pins over the slew limit at SS. The top's sign-off has not yet run on it, so the sign-off figures in the table and in `signoff/pending` are still those of run 44 on run 36 (`runs/top_clock_split.rst`).
 
 The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaces all 2,618 such gates and changes 21.0% of the lane's cells. The ECO routes every signal net again from the global routes, which converges (0 markers, runs 55 and 60), and the new wiring moved hold on a short scan path to -1.8 ps at FF (run 56). A second stage now repairs hold on the routed ECO's own extracted parasitics and routes only the changed nets (7 buffers, 15 nets, run 60), and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules gives **SIGNOFF PASS** for the ECO'd lane (run 61: setup +10.1 ps, hold +5.5 ps, 21.0% of cells changed). Scan shift and the four-state reset check pass on the ECO'd lane's netlist (run 62). The top's kit ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
@@ -35,11 +35,11 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 | channels between lanes | at most 10 um | 8.42 um | `make top-targets` on run 36 |
 | lane instances | 23,000 planned, 46,000 limit | 21,224 at synthesis, 26,493 routed after the ECO | runs 15, 23 |
 | top instances besides the lanes | 14,000 planned, 28,000 limit | 33,721 at synthesis (crossbar 18,962, DMA 6,402); 56,810 routed besides fill, taps and decap, of which 7,708 repair, 6,913 hold, 3,681 port and 2,314 clock buffers (sign-off's `size` passes on the synthesized netlist) | `runs/synth_counts.txt`, run 36 |
-| top setup slack at SS | at least 0 | -65.3 ps after the clock tree (runs 31, 35; clock-gate enables from the DMA inputs); -171.7 ps routed, 121 endpoints, on the DMA's input paths that hold repair padded (run 34: -203.6 ps) (miss) | top runs 36, 37, 44 |
-| top hold slack at FF | at least 0 | +3.9 ps after the clock tree (runs 31, 35); -50.8 ps routed, 1,757 endpoints (run 34: -166.2 ps) (miss) | top runs 36, 37, 44 |
-| top slew | 0.32 ns | 0.743 ns, 587 pins over at SS (run 34: 1,887) (miss) | top runs 37, 44 |
-| top clock port skew, clock slew | 45 ps, 60 ps | 59.7 ps at SS and 85.3 ps at FF (run 34: 76.4 and 81.7 ps), 166.6 ps at TT at 3 pins (miss) | top runs 37, 44 |
-| top routing, DRC, LVS | clean | router 0 markers; sign-off's routing, drc (388 of 1,936 windows) and lvs (traced to pins) pass their items | top runs 36, 37, 44 |
+| top setup slack at SS | at least 0 | routed top with the upper clock nets split, on its own extraction (development script, not sign-off): -36.8 ps, total -0.24 ns, worst on the register file's held status copies (miss); sign-off on the previous route: -171.7 ps, 121 endpoints, on the DMA's input paths that hold repair padded | run 70; sign-off run 44 on run 36 |
+| top hold slack at FF | at least 0 | routed top, own extraction: -21.9 ps at lane 1's input pins (miss); sign-off on the previous route: -50.8 ps, 1,757 endpoints | run 70; sign-off run 44 on run 36 |
+| top slew | 0.32 ns | routed top, own extraction: 0.576 ns, 457 pins over at SS, 40 at FF (miss); sign-off on the previous route: 0.743 ns, 587 pins over at SS | run 70; sign-off run 44 on run 36 |
+| top clock port skew, clock slew | 45 ps, 60 ps | sign-off on the previous route: 59.7 ps at SS and 85.3 ps at FF, 166.6 ps at TT at 3 pins (miss); on the new tree the port registers lie within 650.9 to 699.9 ps on the global routes (run 52: 638.3 to 728.0 ps), not yet judged by sign-off | sign-off run 44 on run 36; run 66 |
+| top routing, DRC, LVS | clean | router 0 markers after six passes (run 70); sign-off's routing, drc (388 of 1,936 windows) and lvs (traced to pins) passed their items on the previous route | run 70; sign-off run 44 on run 36 |
 | top static IR drop | 1.6% per rail | 1.31% VDD, 1.48% VSS from the bumps, worst at lane 0, with each lane drawing the 24.13 mW of its own run (227.3 mW in all) | top runs 40, 44 |
 | timing flat across the hierarchy | at least 0 | -218.4 ps setup at SS, -50.8 ps hold at FF in func and in shift (miss); across the lane boundary hold misses by 40.3 ps from the port-2 slice to lane 2 and is met from the lanes to the strip (run 33: misses of 62.3 and 90.1 ps) | `make flat-timing` on top run 36 |
 | kit update, banned instances | none at either level | lane 0 (2,618 AOI and OAI gates replaced); top not run (330 in the frozen top) | run 42, `make eco-checks-lane`; `make kit-update` |
@@ -49,8 +49,8 @@ The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
 - The top's detailed route converges in seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36) and 1 h 42 min (run 57) on three machines, holding 27.9 GB at peak. A router cannot share the machine with a second router or a full sign-off.
-- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side is one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads see their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA; splitting it has not been tried.
-- Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). The stage takes 71 to 83 minutes, nearly all on one thread in hold repair.
+- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66); the port registers lie within 650.9 to 699.9 ps on the global routes, which sign-off has not yet judged.
+- Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). Each step is now legalised before the next, and with the split upper clock nets the stage ends at setup -20.9 ps and hold -0.9 ps (run 66, 66 minutes). The bypass of hold buffers on setup-failing paths found nothing to take out there (run 64), and its hold test had read no slack at all until this pass (DR-33).
 - The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on every net and moved hold on a scan path below zero (runs 53 to 56); the kit ECO's hold stage on the routed database mends that on the lane (runs 60, 61), and has not run at the top. Its router stops once on a pin without access point (DRT-1231) and converges on the second attempt. The top's ECO is part of `top-final` since run 48, which was cut off in its router's second pass; it has not yet completed on any machine. The top's route was rebuilt on this machine with run 36's figures (run 57), so `top-final` can start from it.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
