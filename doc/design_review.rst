@@ -196,8 +196,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-28
      - The top's ECO (``make top-eco``) was outside ``top-final``, and its count of added cells (9,425 against the repair's 1,788 in run 33) was not explained.
      - medium
-     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers on the changed nets alone, so the ECO now takes every signal net's wiring off and routes from the global routes, and it is part of ``top-final`` (commit 3cf720e). Its first full run (run 48) was cut off in the router's second pass, so its count from the databases is still to come.
-     - run 43; run 48 (``runs/eco_route.rst``)
+     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers on the changed nets alone, so the ECO now takes every signal net's wiring off and routes from the global routes, and it is part of ``top-final`` (commit 3cf720e). Its first full run (run 48) was cut off in the router's second pass, so its count from the databases is still to come. Its first complete run (run 71, on run 70's route) added 3,719 cells (1,627 slew, 2,088 hold) and 76 resized, matching its log, and converged to no marker; but setup at SS fell from -36.8 to -125.3 ps while hold at FF rose from -21.9 to -7.9 ps. Open.
+     - run 43; run 48 (``runs/eco_route.rst``); run 71 (``runs/top_clock_split.rst``)
    * - DR-29
      - Flat timing misses by 218.4 ps setup and 50.8 ps hold (run 36), and hold from the port-2 slice into lane 2 by 40.3 ps.
      - high

@@ -707,3 +707,13 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 0 router markers after six passes (23,311 in the first)
      - 1.80 m wire, 752,029 vias; 457 slew faults at SS
      - ``top_clock_split.rst``
+   * - 71
+     - shg_top
+     - the top's ECO on run 70 in ``make top-final`` (full route from the global routes)
+     - -125.3
+     - 
+     - -7.9
+     - 
+     - 0 router markers after eight passes
+     - 3,719 cells added (slew 1,627, hold 2,088), 76 resized; 13 slew faults at SS
+     - ``top_clock_split.rst``: setup lost 88 ps, open

@@ -114,3 +114,24 @@ pins over the slew limit at FF   93              40
 ===============================  ==============  ==============
 
 The worst setup endpoints are the register file's held status copies (``u_cfg_core/sts_hold_error[7]`` at -36.9 ps, ``sts_hold_sheets[113]``), the lane links' height registers of lanes 6 and 7 (``g_link[6].g_on.u_link/height_q[2]`` at -34.6 ps), a credit register of the port-5 slice and a core reset stage; the DMA's input paths, the worst of runs 36 and 57, are no longer among the first ten. The worst hold endpoints are lane input pins at FF (``u_lane1/cfg_fill[4]`` at -21.9 ps, then lane 1's ``dr_data`` and ``dr_last``, lane 0's ``cfg_height[7]``), which the lanes' timing views time against the lane's own clock tree. The worst slew is 0.576 ns at the input of a placement buffer (``place33576/A``).
+
+Run 71: the top's ECO on run 70 (``top-final``)
+-----------------------------------------------
+
+``make top-final TOP_THREADS=12`` with commit 6ee0176 started on run 70's route; the ECO stage (``top_eco.tcl``) completed for the first time on any machine, in 84 minutes (``6_1_eco 5022 s``). Two registers moved from upper clock nets to the nearest leaf (lane 4's ``status_q[10]`` and lane 5's ``status_q[6]``, now on split nets), the bypass found no hold buffer to take out, and the repair changed 7,086 nets, more than the 2,000 that are routed alone, so every signal net was routed again from the global routes. The router converged: 25919, 2178, 1349, 80, 7, 4, 4 and 0 markers. Its report (``6_1_eco.rpt``)::
+
+    cells added        3719 (slew 1627, ports 0, trim 0, setup 2, hold 2088)
+    added by master    BUFx2_ASAP7_75t_R 2088, BUFx12f_ASAP7_75t_R 725, BUFx16f_ASAP7_75t_R 397, BUFx6f_ASAP7_75t_L 393, ...
+    cells resized      76
+    nets changed       7086
+    route              full, 1 attempts
+    nets rerouted      54943
+    router markers     0
+
+    corner   stage     setup ps    hold ps  slew over   worst slew
+    slow     routed       -36.8       -1.5        457   576.0/320
+    slow     eco         -125.3       11.4         13   646.9/320
+    fast     routed       197.5      -21.9         40   475.1/320
+    fast     eco          166.5       -7.9          9   589.5/320
+
+The ECO took the slew faults at SS from 457 to 13 and hold at FF from -21.9 to -7.9 ps, but setup at SS fell from -36.8 to -125.3 ps, as in run 43 on the old route (-192.4 to -200.5 ps). Its hold repair (2,088 buffers) and its setup guard read the changed nets on Steiner estimates before a route that then takes every net again, so neither the setup guard nor the hold margin holds after the route, which is the failure that the kit ECO's hold stage answered at the lane (DR-32). The paths that lost setup were not read in this session. The final report, GDS, the top's sign-off and the kit update at the top did not run before the session closed; the frozen top's sign-off figures are therefore still those of run 44 on run 36.

@@ -14,7 +14,7 @@ The top (876 x 218 um, run 33) has the eight lanes in a row, the crossbar strip 
 
 The lane goes from RTL to GDS with `make`, including the ECO on the routed lane (`make lane-eco`), and `signoff run` gives **SIGNOFF PASS** for the lane's own build with every check (run 24: setup +24.5 ps, hold +4.2 ps; run 38 repeated it on a new machine).
 
-The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`). In this pass the build folder was empty and both levels were built again. The register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um, now get a buffer for each group of their loads within 25 um (`flow/scripts/clock_split.tcl`), and the repair on the global routes legalises each step before the next. On the global routes hold before the repair went from -206.5 to -42.3 ps at FF, and after it setup reads -20.9 ps and hold -0.9 ps (run 52's flow on the same placement: -196.2 and -34.5 ps; runs 66, 67). The new route converged in six passes and 51 minutes (run 70); read on its own extraction it gives setup -36.8 ps at SS (total -0.24 ns, against -8.0 ns on run 57), hold -21.9 ps at FF at lane input pins and 457 pins over the slew limit at SS. The top's sign-off has not yet run on it, so the sign-off figures in the table and in `signoff/pending` are still those of run 44 on run 36 (`runs/top_clock_split.rst`).
+The top goes from RTL through placement on the placed lane's views, the clock tree, global routing without overflow, a clock balance, register moves and a timing repair on the global routes, a detailed route that converges to no markers in seven passes, fill and GDS (run 36). `signoff run` judged run 36 with every check (run 44, after the lane's own run 38): routing, DRC, LVS, the static drop with every lane drawing its own power, equivalence, proof against the RTL, gate-level simulation, power and the other checks pass, as do the project's scan shift through every chain and its floorplan targets. Setup and hold, slew, and clock skew and slew stay open, each in `signoff/pending` with its figure. The design is not signed off at the top. This pass tried three fixes on the routed top, none of which was kept: moving whole late clock branches on the global routes (run 39), clock-gate clones at their registers (run 41), and the top's ECO on the routed database (run 43), whose repair closed hold but whose router stalled at 1,760 markers (`runs/top_closure.rst`). In this pass the build folder was empty and both levels were built again. The register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um, now get a buffer for each group of their loads within 25 um (`flow/scripts/clock_split.tcl`), and the repair on the global routes legalises each step before the next. On the global routes hold before the repair went from -206.5 to -42.3 ps at FF, and after it setup reads -20.9 ps and hold -0.9 ps (run 52's flow on the same placement: -196.2 and -34.5 ps; runs 66, 67). The new route converged in six passes and 51 minutes (run 70); read on its own extraction it gives setup -36.8 ps at SS (total -0.24 ns, against -8.0 ns on run 57), hold -21.9 ps at FF at lane input pins and 457 pins over the slew limit at SS. The top's ECO (`top-final`) then completed for the first time (run 71): it took the slew faults at SS from 457 to 13 and hold at FF to -7.9 ps, but setup at SS fell to -125.3 ps, since its hold repair and setup guard read the changed nets on estimates before a route that takes every net again. The top's sign-off has not yet run on the new route, so the sign-off figures in the table and in `signoff/pending` are still those of run 44 on run 36 (`runs/top_clock_split.rst`).
 
 The kit update runs as an ECO on the frozen databases (`make kit-update`, `lane-kit-eco`, `top-kit-eco`). The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, takes every AOI and OAI cell of the kit, so the ECO turns each into an AND-OR or OR-AND cell and an inverter (`doc/spec.rst`, section "Kit update"). On the lane it replaces all 2,618 such gates and changes 21.0% of the lane's cells. The ECO routes every signal net again from the global routes, which converges (0 markers, runs 55 and 60), and the new wiring moved hold on a short scan path to -1.8 ps at FF (run 56). A second stage now repairs hold on the routed ECO's own extracted parasitics and routes only the changed nets (7 buffers, 15 nets, run 60), and `signoff run signoff/shg_lane_eco.toml` with the frozen limits and the scaled extraction rules gives **SIGNOFF PASS** for the ECO'd lane (run 61: setup +10.1 ps, hold +5.5 ps, 21.0% of cells changed). Scan shift and the four-state reset check pass on the ECO'd lane's netlist (run 62). The top's kit ECO has not run yet, so the top's and the whole block's share of changed cells, and the hand-off of the ECO'd top, are still to come. The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (see `doc/spec.rst`, section "RTL freeze"). Every figure below names the run that made it; `runs/README.rst` has the run table.
 
