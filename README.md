@@ -51,7 +51,7 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - The top's detailed route converges in seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36) and 1 h 42 min (run 57) on three machines, holding 27.9 GB at peak. A router cannot share the machine with a second router or a full sign-off.
 - Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66); the port registers lie within 650.9 to 699.9 ps on the global routes, which sign-off has not yet judged.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). Each step is now legalised before the next, and with the split upper clock nets the stage ends at setup -20.9 ps and hold -0.9 ps (run 66, 66 minutes). The bypass of hold buffers on setup-failing paths found nothing to take out there (run 64), and its hold test had read no slack at all until this pass (DR-33).
-- The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on every net and moved hold on a scan path below zero (runs 53 to 56); the kit ECO's hold stage on the routed database mends that on the lane (runs 60, 61), and has not run at the top. Its router stops once on a pin without access point (DRT-1231) and converges on the second attempt. The top's ECO is part of `top-final` since run 48, which was cut off in its router's second pass; it has not yet completed on any machine. The top's route was rebuilt on this machine with run 36's figures (run 57), so `top-final` can start from it.
+- The ECO scripts at both levels now take the signal wiring off and route every net again from the global routes, because routes of the changed nets alone stalled (685 markers on the lane in run 42, 1,760 on the top in run 43). On the lane this converges, but the new wiring changes the coupling on every net and moved hold on a scan path below zero (runs 53 to 56); the kit ECO's hold stage on the routed database mends that on the lane (runs 60, 61), and has not run at the top. Its router stops once on a pin without access point (DRT-1231) and converges on the second attempt. The top's ECO is part of `top-final` since run 48 and first completed in run 71, converging to no marker, but it lost 88 ps of setup at SS while closing most slew faults; the top's ECO now routes up to 2,000 changed nets alone first, which converged on a copy of the routed lane, and fell back to the full route in run 71 with 7,086 changed nets.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
 - Flat timing has not run on the ECO'd netlists, and scan shift and the reset check not on the ECO'd top, which does not exist yet; `make eco-netlist-checks` therefore fails on the missing top (run 62).
