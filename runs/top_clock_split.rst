@@ -134,4 +134,4 @@ Run 71: the top's ECO on run 70 (``top-final``)
     fast     routed       197.5      -21.9         40   475.1/320
     fast     eco          166.5       -7.9          9   589.5/320
 
-The ECO took the slew faults at SS from 457 to 13 and hold at FF from -21.9 to -7.9 ps, but setup at SS fell from -36.8 to -125.3 ps, as in run 43 on the old route (-192.4 to -200.5 ps). Its hold repair (2,088 buffers) and its setup guard read the changed nets on Steiner estimates before a route that then takes every net again, so neither the setup guard nor the hold margin holds after the route, which is the failure that the kit ECO's hold stage answered at the lane (DR-32). The paths that lost setup were not read in this session. The final report, GDS, the top's sign-off and the kit update at the top did not run before the session closed; the frozen top's sign-off figures are therefore still those of run 44 on run 36.
+The ECO took the slew faults at SS from 457 to 13 and hold at FF from -21.9 to -7.9 ps, but setup at SS fell from -36.8 to -125.3 ps, as in run 43 on the old route (-192.4 to -200.5 ps). Its hold repair (2,088 buffers) and its setup guard read the changed nets on Steiner estimates before a route that then takes every net again, so neither the setup guard nor the hold margin holds after the route, which is the failure that the kit ECO's hold stage answered at the lane (DR-32). The paths that lost setup were not read in this session. The flow's final report and the GDS followed (``make top-final`` ended without error); the top's sign-off and the kit update at the top did not run in this session; the frozen top's sign-off figures are therefore still those of run 44 on run 36.
