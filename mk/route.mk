@@ -107,7 +107,7 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -file $(LANE_SCRIPTS)/top_grt_repair.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
-  -stamp $(TOP_RESULTS)/6_1_eco.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
+  -stamp $(TOP_RESULTS)/6_1_eco2.hash -file $(LANE_SCRIPTS)/lane_final_timing.tcl \
   -file $(LANE_SCRIPTS)/top_layer_rc.tcl
 TOP_GDS_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING -stamp $(TOP_RESULTS)/6_final.hash \
   -stamp $(LANE_RESULTS)/6_final_gds.hash
@@ -130,16 +130,24 @@ top-route: top-grt
 # ECO
 # The routed top is repaired on its extracted parasitics by top_eco.tcl,
 # which routes it again in detail and fills, in place of the flow's fill
-# step, as the lane's ECO does. Its margins are in eco.mk.
+# step, as the lane's ECO does. Its margins are in eco.mk. It runs twice:
+# the first pass changes thousands of nets and routes every signal net
+# again from new global routes, which moves the timing of the whole top
+# (run 71: hold at FF -7.9 ps after a repair to +6 ps on estimates); the
+# second repairs that route on its own extraction and routes its changed
+# nets alone, as the kit ECO's hold stage does.
 TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 TOP_ECO_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/5_route.hash \
-  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl
+  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -text 'pass 5_route 6_1_eco'
+TOP_ECO2_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/6_1_eco.hash \
+  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -text 'pass 6_1_eco 6_1_fill'
 
 .PHONY: top-eco
 top-eco: top-route
-	$(call flow_stage,$(TOP_RESULTS)/6_1_eco.hash,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,rm -f $(TOP_RESULTS)/6_1_fill.odb && $(TOP_ECO_ORFS) run RUN_SCRIPT=$(LANE_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_1_eco)
+	$(call flow_stage,$(TOP_RESULTS)/6_1_eco.hash,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/6_1_eco.odb,rm -f $(TOP_RESULTS)/6_1_eco.odb && $(TOP_ECO_ORFS) SHG_ECO_INPUT=5_route SHG_ECO_OUTPUT=6_1_eco SHG_ECO_STEM=6_1_eco run RUN_SCRIPT=$(LANE_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_1_eco)
+	$(call flow_stage,$(TOP_RESULTS)/6_1_eco2.hash,$(TOP_ECO2_INPUTS),$(TOP_RESULTS)/6_1_fill.odb,rm -f $(TOP_RESULTS)/6_1_fill.odb && $(TOP_ECO_ORFS) SHG_ECO_INPUT=6_1_eco SHG_ECO_OUTPUT=6_1_fill SHG_ECO_STEM=6_1_eco2 run RUN_SCRIPT=$(LANE_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_1_eco2)
 
 # The top's GDS takes the lane's from its final stage.
 top-final: top-eco lane-final

@@ -1,13 +1,23 @@
+# PASSES
+# The ECO runs twice (route.mk): the first pass repairs the routed top
+# (SHG_ECO_INPUT 5_route) on its extraction and, with thousands of changed
+# nets, routes every signal net again; the second repairs what that route
+# left, on the first pass's own extraction, and routes its few changed
+# nets alone. SHG_ECO_OUTPUT names the database written, SHG_ECO_STEM the
+# reports and parasitics.
+set eco_input $::env(SHG_ECO_INPUT)
+set eco_stem $::env(SHG_ECO_STEM)
+
 # PARASITICS
 # Extraction orders every wire again and drops the routed patches (all
 # 39,121 on the lane), after which the router's first pass counted 331,720
 # markers. The routed top is therefore extracted in a session of its own,
 # and this session extracts only after its database is written.
-set routed_spef $::env(OBJECTS_DIR)/6_1_eco_routed.spef
-set extraction $::env(OBJECTS_DIR)/6_1_eco_extract.tcl
+set routed_spef $::env(OBJECTS_DIR)/${eco_stem}_routed.spef
+set extraction $::env(OBJECTS_DIR)/${eco_stem}_extract.tcl
 set file [open $extraction w]
 puts $file "source \$::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $eco_input.odb $eco_input.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file \$::env(RCX_RULES)
 write_spef $routed_spef"
@@ -15,7 +25,7 @@ close $file
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $extraction >@ stdout 2>@ stderr
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $eco_input.odb $eco_input.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -184,11 +194,19 @@ source $::env(SHG_FLOW_DIR)/scripts/hold_trim.tcl
 hold_trim_run $block $::env(SHG_ECO_TRIM_DELAYS) $::env(SHG_ECO_SETUP_MARGIN) $::env(SHG_ECO_HOLD_MARGIN)
 eco_count trim
 
-repair_timing -setup -setup_margin $::env(SHG_ECO_SETUP_MARGIN) -verbose
+# Setup repair keeps every buffer. In run 71 it took out place36580 on
+# u_cfg_core's height to lane 6's link, which left a BUFx3 driving 222 um;
+# on estimates that met setup, but routed it drove 50 fF with a 647 ps slew
+# and the path missed by 125.3 ps.
+repair_timing -setup -setup_margin $::env(SHG_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 eco_count setup
 repair_timing -hold -setup_margin $::env(SHG_ECO_SETUP_MARGIN) \
   -hold_margin $::env(SHG_ECO_HOLD_MARGIN) -verbose
 eco_count hold
+# Slew and capacitance again, on the nets that the timing repair changed.
+repair_design -slew_margin $::env(SHG_ECO_SLEW_MARGIN) -cap_margin $::env(SHG_ECO_CAP_MARGIN) \
+  -verbose
+eco_count recheck
 
 # PLACEMENT
 # Cells that the repair left alone are locked, so only new and resized
@@ -255,7 +273,7 @@ utl::info FLW 1003 "$added cells added, $resized resized, $moved moved;\
 foreach {layer adjustment} $::env(SHG_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_stem}.rpt
 
 # DETAILED ROUTE
 # A route of the changed nets alone, around the kept wiring, converges on
@@ -282,7 +300,7 @@ proc eco_route_arguments { } {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   return $arguments
 }
-set drc_report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
 set route_mode full
 set attempts 0
 set cleared 0
@@ -367,16 +385,16 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).sdc
 
 # REPORT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_1_eco.spef
-eco_read_parasitics $::env(OBJECTS_DIR)/6_1_eco.spef
+write_spef $::env(OBJECTS_DIR)/${eco_stem}.spef
+eco_read_parasitics $::env(OBJECTS_DIR)/${eco_stem}.spef
 set after [eco_figures]
-set report [open $::env(REPORTS_DIR)/6_1_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/${eco_stem}.rpt w]
 puts $report "cells added        $added ([join [lmap {step count} $counts { format "%s %d" $step $count }] {, }])"
 puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] { format "%s %d" $master $count }] {, }]"
 puts $report "cells resized      $resized"
@@ -394,4 +412,4 @@ foreach corner $::env(CORNERS) {
   }
 }
 close $report
-puts [exec cat $::env(REPORTS_DIR)/6_1_eco.rpt]
+puts [exec cat $::env(REPORTS_DIR)/${eco_stem}.rpt]
