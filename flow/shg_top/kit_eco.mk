@@ -1,4 +1,4 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
 
 # KIT ECO
 # The lanes are timed, and merged into the GDS, from the ECO'd lane.
@@ -8,9 +8,7 @@ export SHG_LANE_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/shg_lane/kit_eco
 SHG_KIT_DIR ?= $(SHG_ROOT)/build/kit
 export SHG_KIT_DIR
 export LAYER_PARASITICS_FILE = $(SHG_KIT_DIR)/set_layer_rc.tcl
-# Repair margins (ps, and percent of the Liberty limits), as in the top's
-# repair ECO.
-export SHG_ECO_SLEW_MARGIN = 10
-export SHG_ECO_CAP_MARGIN = 10
-export SHG_ECO_SETUP_MARGIN = 5
-export SHG_ECO_HOLD_MARGIN = 6
+# Repair margins (ps, and percent of the Liberty limits) and the second
+# pass's route come from the top's repair ECO (eco.mk): the kit ECO's
+# second stage on the top is that ECO's script (top_eco.tcl), run on the
+# kit ECO's route with the banned cells kept out (mk/kit.mk).
