@@ -176,8 +176,8 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-24
      - Setup on the DMA's input paths (-171.7 ps in run 37) comes from hold buffers on those paths, because the port registers spread around the mean clock arrival that the port budgets count from (59.7 ps at SS, 85.3 ps at FF against 45 ps) and every input has a minimum delay of 0.
      - high
-     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44). A trial in the tree stage (``dev12p``, not kept) gave each group of at most eight port registers a leaf buffer of its own on the nearby leaf nearest the mean of every register: on placement estimates no port register stood over 45 ps at SS (-50.1 to +31.9 ps became -7.5 to +36.5 ps), but the late side at FF stayed at +44 ps, where the DMA's and the port-8 slice's clock gates carry whole late subtrees, and setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables; it was not judged at global route. The tree stage's re-homing aims the port registers at their own mean, about 14 ps from the mean of every register that the budgets count from; not yet changed. The cause of the padding is the register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um (``clknet_4_0__leaf`` spread its loads over 112 ps on run 57's route, with the DMA at its far end): with a buffer for each group of their loads within 25 um (``clock_split.tcl``, run 66), hold before the repair on the global routes is -42.3 ps at FF in place of -206.5 ps, and the routed top (run 70) reads setup -36.8 ps at SS with the DMA's input paths no longer among the ten worst. Open at -36.8 ps until the top's ECO and sign-off have run on it.
-     - runs 35, 39, run 43, run 44; ``runs/kit_eco_clock.rst`` (trials); runs 65, 66, 70 (``runs/top_clock_split.rst``)
+     - Traced in run 35 (``dma_in_valid`` to ``u_dma/credits_q[3]`` through six hold buffers, the register clocked 47 ps before the reference). Moving whole late branches up the tree (run 39) took setup at the end of the global-route stage from -196.2 to -97.5 ps but spread the port registers further (628.4 to 755.5 ps) and made local skew that hold repair could not mend (-122.8 ps at FF), so it was not kept. The ECO on the routed top (run 43) closed hold at FF (-50.8 to -0.2 ps) but left setup at -200.5 ps and its route stalled at 1,760 markers, so it was not kept. The miss stays open at -171.7 ps (run 44). A trial in the tree stage (``dev12p``, not kept) gave each group of at most eight port registers a leaf buffer of its own on the nearby leaf nearest the mean of every register: on placement estimates no port register stood over 45 ps at SS (-50.1 to +31.9 ps became -7.5 to +36.5 ps), but the late side at FF stayed at +44 ps, where the DMA's and the port-8 slice's clock gates carry whole late subtrees, and setup after the tree fell from -65.3 to -95.3 ps on the two port-fed gate enables; it was not judged at global route. The tree stage's re-homing aims the port registers at their own mean, about 14 ps from the mean of every register that the budgets count from; not yet changed. The cause of the padding is the register tree's last upper nets, each one buffer driving up to 22 leaf buffers over up to 170 um (``clknet_4_0__leaf`` spread its loads over 112 ps on run 57's route, with the DMA at its far end): with a buffer for each group of their loads within 25 um (``clock_split.tcl``, run 66), hold before the repair on the global routes is -42.3 ps at FF in place of -206.5 ps, and the routed top (run 70) reads setup -36.8 ps at SS with the DMA's input paths no longer among the ten worst. After the top's ECO in two passes, sign-off reads setup -13.1 ps at SS on 21 endpoints, the worst ``dma_in_data[122]`` to the port-8 slice's ``launch_data[122]`` through 11 hold buffers, and hold met at every corner (run 74). Open at -13.1 ps.
+     - runs 35, 39, run 43, run 44; ``runs/kit_eco_clock.rst`` (trials); runs 65, 66, 70 (``runs/top_clock_split.rst``); runs 73, 74 (``runs/top_eco_passes.rst``)
    * - DR-25
      - The clock gates of the DMA's output load and of the port-8 slice's input see their clock 112 to 147 ps ahead of their registers (run 36), and their enables come from ``dma_out_ready`` and ``dma_in_valid`` through two gates, so they miss setup at SS by 30.8 and 21.5 ps.
      - medium
@@ -186,23 +186,23 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-26
      - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
      - medium
-     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. The upper nets of the last level are now split by a buffer for each group of their loads within 25 um (run 66): the port registers after the moves on the global routes lie between 650.9 and 699.9 ps, against 638.3 to 728.0 ps. Open: port skew 59.7 ps at SS and 85.3 ps at FF, clock slew 166.6 ps at TT on run 36 (run 44); not yet judged by sign-off on the new tree.
-     - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials); runs 65, 66 (``runs/top_clock_split.rst``)
+     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. The upper nets of the last level are now split by a buffer for each group of their loads within 25 um (run 66): the port registers after the moves on the global routes lie between 650.9 and 699.9 ps, against 638.3 to 728.0 ps. Sign-off on the new tree after the top's ECO (run 74): port skew met at SS, 59.1 ps at TT (72 of 299 port registers over) and 68.9 ps at FF (180 over), all on the late side, and a clock slew of 71.3 ps at one pin at TT. Open.
+     - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials); runs 65, 66 (``runs/top_clock_split.rst``); run 74 (``runs/top_eco_passes.rst``)
    * - DR-27
      - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.
      - medium
-     - The ECO on the routed top (run 43) took the pins over the limit at SS from 587 to 82, but left a worst slew of 0.886 ns and a stalled route, so it was not kept. A maximum wire length for the repair at placement has not been tried. Open at 587 pins (run 44).
-     - run 43, run 44
+     - The ECO on the routed top (run 43) took the pins over the limit at SS from 587 to 82, but left a worst slew of 0.886 ns and a stalled route, so it was not kept. A maximum wire length for the repair at placement has not been tried. The top's ECO in two passes took the routed top's 457 slew faults at SS to 4 (worst 0.3258 ns), with none at TT or FF (sign-off, run 74). Open at 4 pins.
+     - run 43, run 44; run 74 (``runs/top_eco_passes.rst``)
    * - DR-28
      - The top's ECO (``make top-eco``) was outside ``top-final``, and its count of added cells (9,425 against the repair's 1,788 in run 33) was not explained.
      - medium
-     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers on the changed nets alone, so the ECO now takes every signal net's wiring off and routes from the global routes, and it is part of ``top-final`` (commit 3cf720e). Its first full run (run 48) was cut off in the router's second pass, so its count from the databases is still to come. Its first complete run (run 71, on run 70's route) added 3,719 cells (1,627 slew, 2,088 hold) and 76 resized, matching its log, and converged to no marker; but setup at SS fell from -36.8 to -125.3 ps while hold at FF rose from -21.9 to -7.9 ps. Open.
-     - run 43; run 48 (``runs/eco_route.rst``); run 71 (``runs/top_clock_split.rst``)
+     - The ECO compares every cell by name with a snapshot of the routed top taken after the fill is removed, and lists added cells by master. On run 36 it counted 3,938 added cells, exactly the repair's 830 slew, 14 setup and 3,094 hold buffers (run 43); run 33's 9,425 stays unexplained, since its log is gone. Its router stalled at 1,760 markers on the changed nets alone, so the ECO now takes every signal net's wiring off and routes from the global routes, and it is part of ``top-final`` (commit 3cf720e). Its first full run (run 48) was cut off in the router's second pass, so its count from the databases is still to come. Its first complete run (run 71, on run 70's route) added 3,719 cells (1,627 slew, 2,088 hold) and 76 resized, matching its log, and converged to no marker; but setup at SS fell from -36.8 to -125.3 ps while hold at FF rose from -21.9 to -7.9 ps. The setup loss was one path: setup repair had taken out a buffer 222 um before lane 6's link register ``height_q[2]``, which met setup on estimates and left a ``BUFx3`` driving 50 fF once routed (647 ps slew). Setup repair now keeps every buffer, slew is repaired again after the timing repair, and the ECO runs a second pass on the first pass's own extraction with its changed nets routed alone (run 73: after the first pass setup -26.7 ps at SS, hold -9.5 ps at FF, 8 slew pins at SS).
+     - run 43; run 48 (``runs/eco_route.rst``); run 71 (``runs/top_clock_split.rst``); run 73 (``runs/top_eco_passes.rst``)
    * - DR-29
      - Flat timing misses by 218.4 ps setup and 50.8 ps hold (run 36), and hold from the port-2 slice into lane 2 by 40.3 ps.
      - high
-     - Not closed: the routed top is still run 36, so flat timing stands at its figures, and the boundary margin waits for the top's hold to close.
-     - ``make flat-timing`` on run 36
+     - On the top after its ECO in two passes (run 74) flat timing reads setup -28.8 ps at SS in ``func`` (the DMA input path with 11 hold buffers, as at the top) and hold -3.5 ps at FF from lane 6's writeback into the port-6 slice, where the top's own analysis with the lane's views reads +1.6 ps; ``shift`` is met at both corners. Open.
+     - ``make flat-timing`` on run 36 and on run 73 (run 74)
    * - DR-30
      - The top has 33,781 cells at synthesis and 56,810 routed, against the plan's 14,000 (about 20,000 with port buffers).
      - low
@@ -216,7 +216,7 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-32
      - The kit ECO repairs hold before it routes every signal net again, and the new wiring moves the coupling of every net, the clock nets included, so hold on a short scan path fell to -1.8 ps at FF after the route (run 56), below the repair's 6 ps margin.
      - high
-     - Keeping the clock wiring did not mend it (run 55). A second stage repairs hold on the routed ECO's own extracted parasitics, legalizes the new cells with every other cell locked and routes only the changed nets; on the lane 7 buffers and 15 nets took hold to +5.7 ps, and the ECO'd lane signs off (run 61). The top's kit ECO runs the same stage but has not run.
+     - Keeping the clock wiring did not mend it (run 55). A second stage repairs hold on the routed ECO's own extracted parasitics, legalizes the new cells with every other cell locked and routes only the changed nets; on the lane 7 buffers and 15 nets took hold to +5.7 ps, and the ECO'd lane signs off (run 61). At the top the kit ECO's second stage is the top's own ECO script on the kit ECO's extraction (slew, setup and hold, the banned cells kept out), since the full route moves the top's setup as well (runs 71 and 73).
      - runs 55, 56, 59 to 61 (``runs/kit_eco_hold.rst``)
    * - DR-33
      - The top ECO's bypass of hold buffers on setup-failing paths judged each buffer's hold by a pattern that never matched the report's endpoint line, which names the cell after the pin, so every candidate passed the hold check; its setup test also multiplied slack in ps by 1e12, so that only paths that already failed were candidates.

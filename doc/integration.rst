@@ -51,11 +51,11 @@ clock           period       pin                         latency from the pin to
 ==============  ===========  ==========================  ===================================================
 ``core_clk``    909 ps       lane, north, x = 47.8 um    229.2 ps mean at SS (``make lane-clock``, run 23,
                                                          repeated in the rebuild of 2026-12-22)
-``core_clk``    909 ps       top, north, x = 437.9 um    top registers 645.1 ps and lane registers 653.5 ps
-                                                         mean at SS on the global routes after the balance
-                                                         (run 35, 2026-12-22), and port registers 570 ps
-                                                         mean at SS on the routed top (sign-off, run 37,
-                                                         2026-12-23)
+``core_clk``    909 ps       top, north, x = 437.9 um    574.5 ps mean over the top's registers at SS,
+                                                         447.6 ps at TT and 377.9 ps at FF, on the routed
+                                                         top after its ECO (sign-off, run 74,
+                                                         2026-12-24); port registers up to 44.5 ps later
+                                                         at SS and 68.9 ps later at FF
 ``fab_clk``     2,500 ps     top, north, x = 2.1 um      not recorded
 ==============  ===========  ==========================  ===================================================
 
@@ -104,11 +104,11 @@ level                 supply pins                                       drop sha
 ====================  ================================================  ==========  ===========================================
 ``shg_lane``          ``VDD``, ``VSS`` on M6 straps across the lane,    0.4%        0.26% VDD, 0.21% VSS (sign-off, run 24,
                       0.288 um wide, joined by the top's M7 straps                  and run 38 of 2026-12-23 passed again)
-``shg_top``           ``VDD``, ``VSS`` on M9 straps over the whole      1.6%        1.31% VDD, 1.48% VSS, worst at lane 0
-                      die, fed from bumps                                           (sign-off, run 40, 2026-12-23)
+``shg_top``           ``VDD``, ``VSS`` on M9 straps over the whole      1.6%        1.32% VDD, 1.48% VSS, worst at lane 0
+                      die, fed from bumps                                           (sign-off, run 74, 2026-12-24)
 ====================  ================================================  ==========  ===========================================
 
-The two shares add up to the 2% limit per rail. The top's figure counts each lane with the 24.13 mW of its own sign-off run (227.3 mW in all at TT on the workload). Run 37 had taken the drop without the lanes' power (0.97% VDD, 1.23% VSS), which is why the top's sign-off now waits for the lane's. Each SRAM counts at the fixed 3 mW of the specification.
+The two shares add up to the 2% limit per rail. The top's figure counts each lane with the 24.13 mW of its own sign-off run (227.8 mW in all at TT on the workload, run 74). Run 37 had taken the drop without the lanes' power (0.97% VDD, 1.23% VSS), which is why the top's sign-off now waits for the lane's. Each SRAM counts at the fixed 3 mW of the specification.
 
 The bumps of each rail stand 50 um apart, in 18 columns and 4 rows (72 a rail), and the rows of the two rails are offset by 25 um. Each bump has a 16 um pad and feeds the M9 straps of its rail under it (three, or two in the westmost column) at five points 4 um apart. The committed power sources, which sign-off reads, are written from the grid by ``make top-bumps``, and the chip's bump map must put a bump of the same rail within each such pad.
 
@@ -160,24 +160,26 @@ Parasitics are extracted by OpenROAD's ``extract_parasitics`` with the ASAP7 pla
 Open items
 ----------
 
-These are the rows of the pending list of the sign-off configuration, with their figures. The slack figures are estimates (est.).
+These are the rows of the pending list of the sign-off configuration, with their figures from sign-off run 74 on the routed top of run 73 (``runs/top_eco_passes.rst``). The slack figures are estimates (est.), since the banks have only a typical view.
 
 =======================  ========================================================================
 item                     figure
 =======================  ========================================================================
-flat timing              run 36: setup -218.4 ps at SS in ``func`` (TNS -9.07 ns), hold -50.8 ps at
-                         FF in ``func`` and ``shift``. Across the lane boundary hold misses by
-                         40.3 ps from the port-2 slice to lane 2 at FF, and is met from the lanes
-                         to the strip (+24.3 ps).
-top setup and hold       run 37: setup -171.7 ps at SS over 121 endpoints (7.77 ns in all), on
-                         ``dma_in_valid`` to ``u_dma/credits_q[3]`` and the DMA's other port paths,
-                         met at TT. Output setup -19.0 ps at ``dma_out_valid``. Hold -50.8 ps at FF
-                         over 1,757 endpoints, -37.4 ps at TT and -28.4 ps at SS.
-top slew                 run 37: 587 pins over the 0.32 ns limit at SS (worst 0.743 ns at
-                         ``u_cfg_core/sts_hold_sheets[81]``), 122 at TT and 93 at FF.
-top clocks               run 37: port skew 59.7 ps at SS against 45 ps (21 of 299 port registers
-                         over), 76.2 ps at TT and 85.3 ps at FF. Clock slew up to 166.6 ps against
-                         60 ps at 3 register pins of lane 5's link at TT.
+flat timing              setup -28.8 ps at SS in ``func`` (TNS -1.09 ns), on ``dma_in_data[122]``
+                         into the port-8 slice; hold -3.5 ps at FF in ``func`` from lane 6's
+                         writeback into the port-6 slice; ``shift`` met. From the strip into the
+                         lanes hold is +1.5 ps at FF.
+top setup                -13.1 ps at SS over 21 endpoints (0.107 ns in all), on the same DMA input
+                         path with 11 hold buffers; met at TT and FF. Hold is met at every corner
+                         (+1.6 ps at FF).
+top slew                 4 pins over the 0.32 ns limit at SS (worst 0.3258 ns at
+                         ``u_xbar/bus_data[2550]``), none at TT or FF.
+top clocks               port skew 44.5 ps at SS (met), 59.1 ps at TT (72 of 299 port registers over) and
+                         68.9 ps at FF (180 over) against 45.45 ps, the port registers late
+                         against the mean. Clock slew 71.3 ps against 60 ps at one register pin of
+                         lane 2's link at TT.
+top kit ECO              not completed (run 75), so the ECO'd top, its share of changed cells and
+                         the whole block's are not known yet.
 =======================  ========================================================================
 
 The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). The ECO'd lane's hand-off written earlier (``make handoff-lane-eco``) is of the database before the hold stage and has not been written again. The top's kit-update ECO has not run, so the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 60: 2,632 cells added and 2,618 resized of 25,001).

@@ -717,3 +717,33 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 0 router markers after eight passes
      - 3,719 cells added (slew 1,627, hold 2,088), 76 resized; 13 slew faults at SS
      - ``top_clock_split.rst``: setup lost 88 ps, open
+   * - 72
+     - shg_top
+     - ``make top-signoff`` on run 71, stopped after 24 checks for memory
+     - -125.3
+     - -0.30 ns
+     - -7.6
+     - 
+     - routing and drc not reached
+     - 13 slew faults at SS; port skew 48.4 ps at SS, 72.3 ps at FF
+     - ``top_eco_passes.rst``
+   * - 73
+     - shg_top
+     - the top's ECO in two passes on run 70 (setup repair keeps its buffers; second pass on its own extraction, changed nets routed alone), ``make top-final``
+     - -6.2
+     - 
+     - +1.6
+     - 
+     - 0 router markers (first pass seven passes, second pass seven passes on 539 nets)
+     - 3,974 cells added (3,719 and 255), 114 resized; 4 slew faults at SS (own extraction)
+     - ``top_eco_passes.rst``
+   * - 74
+     - shg_top
+     - ``make top-signoff`` and ``make flat-timing`` on run 73
+     - -13.1
+     - -0.11 ns
+     - met
+     - 
+     - routing, lvs, ir and drc (388 of 1,936 windows) pass
+     - 4 slew faults at SS; port skew met at SS, 59.1 ps at TT, 68.9 ps at FF; flat timing -28.8 ps setup, -3.5 ps hold
+     - ``top_eco_passes.rst``

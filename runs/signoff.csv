@@ -32,16 +32,16 @@ shg_top,bench_busy_from_ns,2550
 shg_top,bench_busy_to_ns,3204
 shg_top,bench_load_latency,9
 shg_top,bench_sheet_cycles,48.34
-shg_top,cell_area_um2,8297.13
+shg_top,cell_area_um2,8843.69
 shg_top,core_area_um2,186975
 shg_top,die_area_um2,191223
 shg_top,excepted_endpoints,1684
 shg_top,exceptions,24
-shg_top,hold_slack_ns,-0.050812
+shg_top,hold_slack_ns,0.001617
 shg_top,max_delays_ns,0.909
 shg_top,period_ns,0.909
-shg_top,power_mw,227.333
-shg_top,setup_slack_ns,-0.17173
+shg_top,power_mw,227.834
+shg_top,setup_slack_ns,-0.013085
 shg_top,synth_cells,33781
 shg_top,timed_endpoints,48841
-shg_top,wire_length_um,1.8172e+06
+shg_top,wire_length_um,1.81103e+06

@@ -1,0 +1,113 @@
+The top's ECO in two passes
+===========================
+
+Runs 72 onward in ``README.rst``. The build folder of runs 63 to 71 was still in place, so no stage before the top's ECO was run again. Figures marked "own extraction" come from a development script that extracts a database and reports each corner with OpenSTA; they are not sign-off's.
+
+Run 72: sign-off of run 71 (cut off)
+------------------------------------
+
+``make top-signoff SIGNOFF_JOBS=8`` on run 71's final database. It was stopped after 24 of its checks, during ``routing`` and ``drc``, when the ECO of run 73 reached its detailed route and the two together left under 10 GB of memory free; nothing was recorded. Its figures, from the command's own lines:
+
+======================  =====================================================================
+check                   run 71, read by sign-off
+======================  =====================================================================
+slack                   setup -125.3 ps at SS (31 of 22,016 endpoints, 0.298 ns in all), on
+                        ``u_cfg_core/lane_height[74]`` to ``g_link[6].g_on.u_link/height_q[2]``;
+                        hold -7.6 ps at FF in ``func`` and ``shift`` (34 endpoints, 0.089 ns in
+                        all), on ``u_xbar/g_port[6].g_on.u_slice/out_data[120]`` to lane 6's
+                        ``xin_data[120]``
+electrical              13 pins over the 0.32 ns slew limit at SS, 9 at TT and FF; the worst is
+                        the same ``height_q[2]`` pin (0.647 ns at SS)
+clocks                  port skew 48.4 ps at SS (14 of 299 port registers over 45.45 ps),
+                        62.6 ps at TT (154 over) and 72.3 ps at FF (233 over), the worst at
+                        ``u_dma/dma_out_data[13]`` on the late side; clock slew 63.1 ps against
+                        60 ps at one pin (``g_link[2].g_on.u_link/height_q[10]``, TT)
+power, ir, lvs, grid    pass; each lane counts with 24.13 mW of its own run
+macros, equiv, gatesim  pass
+routing, drc, levels    not reached
+======================  =====================================================================
+
+The port registers stand on the late side of the mean at every corner, and further at the fast corners: 48.4 ps at SS, 72.3 ps at FF. The mean is over the top's 9,800 register clock pins (the command's timing table lists them). A likely cause, reasoned and not measured: the port registers at the block's edges hang on longer clock wires than the registers of the strip, and a wire's delay shrinks less from SS to FF than a buffer's. Not changed in this pass; the figures go to the pending list.
+
+Run 73: the ECO's setup repair keeps its buffers, and a second pass
+-------------------------------------------------------------------
+
+Cause, read on run 71's final database with the development script: its one large setup miss (-125.3 ps) is a single path, ``u_cfg_core/lane_height[74]`` through four placement buffers to lane 6's link register ``height_q[2]``. The routed top (``5_route.odb``) had a fifth buffer, ``place36580``, 222 um before the register; the ECO's setup repair took it out (``Removed 2 buffers``), which on its estimates met setup, and the routed net then loaded the ``BUFx3`` before it with 50 fF, for a slew of 647 ps and a wire delay of 214 ps. The next miss on that database is -13.1 ps. Hold at FF (-7.9 ps) sits at lane inputs whose hold buffers were placed on estimates before the route of every signal net.
+
+Changes (commit 6c06e7d):
+
+- the ECO's setup repair keeps every buffer (``-skip_buffer_removal``), and slew and capacitance are repaired once more after the timing repair, on the nets that it changed;
+- the ECO runs twice: the first pass as before, from the routed top to ``6_1_eco.odb``; the second on the first pass's own extraction, with its changed nets routed alone around the kept wiring when there are at most 2,000 of them (``SHG_ECO_INCREMENTAL_NETS``), to ``6_1_fill.odb``.
+
+``make top-eco TOP_THREADS=12``.
+
+The first pass repeated run 71's repair but for the buffer that setup repair now keeps: 3,719 cells added (1,627 slew, 4 setup, 2,088 hold), 77 resized, 7,084 nets changed, so every signal net was routed again from new global routes. The router went through seven passes (26,144, 2,538, 1,342, 89, 2, 2 and 0 markers) in 98 minutes with a peak of 30.6 GB; the pass took 105 minutes (``6_1_eco 6322 s``). On its own extraction (the ECO's report; setup and hold in ps, slew faults are pins over the 0.32 ns limit)::
+
+    corner   stage     setup ps    hold ps  slew over   worst slew
+    slow     routed       -36.8       -1.5        457   576.0/320
+    slow     eco          -26.7        8.0          8   360.8/320
+    fast     routed       197.5      -21.9         40   475.1/320
+    fast     eco          201.2       -9.5          1   328.9/320
+
+Against run 71's -125.3 ps, setup at SS is now better than before the ECO. Hold at FF stays 15 ps under the repair's 6 ps margin after the new route, as in run 71.
+
+The second pass, on that route's own extraction, found 199 slew faults with the 20% margin (219 buffers in 198 nets), 27 setup endpoints (1 buffer and 38 resized cells, to +5.2 ps on its estimates) and 108 hold endpoints (30 buffers; it stopped at -3.6 ps against its 6 ps margin on ``u_xbar/g_port[8].g_on.u_slice/launch_data[120]``, where setup leaves no room). In all 255 cells added and 37 resized, 539 nets changed, which it routes alone around the kept wiring.
+
+The route of the 539 changed nets alone converged in one attempt: 8,258, 371, 279, 2, 1, 1 and 0 markers. The router's first pass took up much of the old wiring again around the changed nets, so the second pass took 53 minutes (``6_1_eco2 3169 s``), not the few minutes of a handful of nets. Its report (``6_1_eco2.rpt``)::
+
+    cells added        255 (slew 219, ports 0, trim 0, setup 1, hold 35, recheck 0)
+    cells resized      37
+    nets changed       539
+    route              incremental, 1 attempts
+    router markers     0
+
+    corner   stage     setup ps    hold ps  slew over   worst slew
+    slow     routed       -26.7        8.0          8   360.8/320
+    slow     eco           -6.2        2.2          4   325.8/320
+    fast     routed       201.2       -9.5          1   328.9/320
+    fast     eco          201.0        1.6          0   315.6/320
+
+The line ``nets rerouted 0`` counts only nets cleared after a stop on a pin without access point; in this mode the routed nets are the 539 changed ones.
+
+The two passes took the routed top from setup -36.8 ps, hold -21.9 ps and 457 slew faults (run 70) to setup -6.2 ps at SS, hold +1.6 ps at FF and 4 slew faults at SS, on the ECO's own extraction. ``make top-final`` then wrote the final report and GDS in 13 minutes.
+
+Run 74: sign-off and flat timing of run 73
+------------------------------------------
+
+``make top-signoff SIGNOFF_JOBS=8`` (1 h 1 min, ``drc`` the last to finish) and ``make flat-timing`` beside it. The command's verdict: ``SIGNOFF OPEN shg_top (not signed off): 26 passed; open: slack, clocks, electrical``. Every other check passes, among them routing, lvs, drc (388 of 1,936 windows), ir, power, equiv, gatesim, levels and goals.
+
+===========================  ====================  ===================================================
+figure                       run 44 (on run 36)    run 74 (on run 73)
+===========================  ====================  ===================================================
+setup at SS                  -171.7 ps             -13.1 ps, 21 endpoints, 0.107 ns in all
+setup at TT, FF              met                   +141.6 ps, +199.6 ps
+hold at FF, TT, SS           -50.8, -37.4, -28.4   +1.6, +10.0, +2.2 ps
+slew over 0.32 ns            587 pins at SS        4 pins at SS (worst 0.3258 ns), none at TT or FF
+port skew (45.45 ps)         59.7 ps at SS,        44.5 ps at SS (met); 59.1 ps at TT (72 over),
+                             85.3 ps at FF         68.9 ps at FF (180 of 299 over)
+clock slew at TT (60 ps)     166.6 ps, 3 pins      71.3 ps, 1 pin
+static drop                  1.48%                 1.48% VSS, 1.32% VDD, each lane 24.13 mW
+power                        227.3 mW              227.8 mW
+===========================  ====================  ===================================================
+
+The setup miss is one input path, ``dma_in_data[122]`` to ``u_xbar/g_port[8].g_on.u_slice/launch_data[122]``, with 11 hold buffers (about 330 ps at SS in the flat run). The port registers stand late against the mean at every corner, most at FF, and hold at FF on an input with a minimum delay of 0 then needs padding that setup at SS cannot pay for. The one clock-slew pin is ``g_link[2].g_on.u_link/height_q[10]``, which run 72 read at 63.1 ps.
+
+Flat timing (``make flat-timing``, the top and eight copies of the lane, each on its own SPEF):
+
+==============  =========================================================================
+run             result
+==============  =========================================================================
+func, SS        setup -28.8 ps (TNS -1.09 ns), the same DMA input path; hold +2.2 ps
+func, FF        hold -3.5 ps (TNS -0.07 ns), from ``g_upper.u_lane6/u_writeback/xout_data[123]``
+                to the port-6 slice's ``launch_data[123]``; setup +193.4 ps
+shift, SS, FF   met
+==============  =========================================================================
+
+Across the lane boundary, from the strip into the lanes, hold is +1.5 ps at FF (run 36: -40.3 ps). From the lanes into the strip it misses by 3.5 ps, where the top's own analysis with the lane's timing views reads the same endpoints as met; the views and the flat netlist differ by about 5 ps there.
+
+``make top-targets`` on run 73 passes: 60,032 cells besides taps, fill and decap, 13.1% SLVT, widest channel 8.42 um, all five chains in order.
+
+Run 75: the top's kit ECO (first run)
+-------------------------------------
+
+``make top-kit-eco TOP_THREADS=12`` on run 73's top, with the lane's kit ECO of run 68. The first stage (``kit_eco.tcl``) found every flop already LVT and swapped the frozen top's 330 AOI and OAI gates with an inverter each; with M2 to M5 capacitance raised by 12% it then repaired 397 slew faults (463 buffers), 37 setup endpoints and 184 hold endpoints (62 hold buffers): 933 cells added and 362 resized, 2,557 nets changed, so every signal net is routed again from the global routes. Its setup repair still takes buffers out (13 here), since ``kit_eco.tcl`` is shared with the lane, whose ECO signs off; the second stage, the top's own ECO script, keeps them.
