@@ -186,7 +186,7 @@ After the first full pass at both levels, the reports, scripts and run records o
    * - DR-26
      - The strip's leaf clock nets take the signal layers and detour to two or three times their bounding box, which drives the port skew, the 166.6 ps clock slew at lane 5's link registers and many of the hold buffers.
      - medium
-     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. The upper nets of the last level are now split by a buffer for each group of their loads within 25 um (run 66): the port registers after the moves on the global routes lie between 650.9 and 699.9 ps, against 638.3 to 728.0 ps. Sign-off on the new tree after the top's ECO (run 74): port skew met at SS, 59.1 ps at TT (72 of 299 port registers over) and 68.9 ps at FF (180 over), all on the late side, and a clock slew of 71.3 ps at one pin at TT. Open.
+     - Tried at global route against a control that repeats run 35 (``dev12n`` and ``dev12a``, not kept): double spacing for the leaf nets on M4 to M7 and double width and spacing for the upper nets, with the leaf nets routed again after the signal nets. The clock slew halved (253 to 127 ps) as the leaf wire moved to M4 and M5, but 20 upper nets came out with 857 um on M2 and M3, which spread the port registers (late side +70.8 to +155.8 ps) and cost setup (-130.9 to -425.5 ps); that cause is not traced. On the control the leaf nets run 1.37 times their half perimeter at the median and 2.18 at worst. The next trial is the upper nets' rule alone. The upper nets of the last level are now split by a buffer for each group of their loads within 25 um (run 66): the port registers after the moves on the global routes lie between 650.9 and 699.9 ps, against 638.3 to 728.0 ps. Sign-off on the new tree after the top's ECO (run 74): port skew met at SS, 59.1 ps at TT (72 of 299 port registers over) and 68.9 ps at FF (180 over), all on the late side, and a clock slew of 71.3 ps at one pin at TT. The latest port register's arrivals at SS, TT and FF fit a clock path with about 115 ps more corner-independent wire delay than the mean's, so a register aimed at the slow corner's mean drifts late at FF; the register moves on the global routes aim at the slow corner only, and choosing each port register's leaf by its worst offset over SS and FF is the next attempt (run 74 record). Open.
      - run 44 (clocks); ``runs/kit_eco_clock.rst`` (trials); runs 65, 66 (``runs/top_clock_split.rst``); run 74 (``runs/top_eco_passes.rst``)
    * - DR-27
      - 587 pins over the 0.32 ns slew limit at SS in run 37, the worst (0.743 ns) on ``u_cfg_core/sts_hold_sheets[81]``, whose held status copy runs from the lanes to the west band.

@@ -41,7 +41,7 @@ north       ``core_rst_n``, ``core_clk``, ``scan_en``, ``test_mode``    4       
 north       ``sts_*``, ``xout_credit``, ``xout_*``, ``scan_out``        155     49.4 to 76.3
 ==========  ==========================================================  ======  ==============
 
-The counts and positions are from ``make handoff-top`` and ``make handoff-lane`` of 2026-12-23, on run 36's top and run 23's lane.
+The counts and positions are from ``make handoff-lane`` of 2026-12-23 on run 23's lane and ``make handoff-top`` of 2026-12-24 on run 73's top; the ECO keeps every pin where it was.
 
 Clocks
 ------
@@ -56,7 +56,8 @@ clock           period       pin                         latency from the pin to
                                                          top after its ECO (sign-off, run 74,
                                                          2026-12-24); port registers up to 44.5 ps later
                                                          at SS and 68.9 ps later at FF
-``fab_clk``     2,500 ps     top, north, x = 2.1 um      not recorded
+``fab_clk``     2,500 ps     top, north, x = 2.1 um      200.5 ps mean over its registers at SS (sign-off,
+                                                         run 74)
 ==============  ===========  ==========================  ===================================================
 
 In ``shift`` both clocks run at 10 ns. ``fab_clk`` is asynchronous to ``core_clk``, and every path between them ends at a two-flop synchronizer or at a held copy that a synchronized request captures. From the run-35 figures the lane clock pins see the clock about 424 ps after the top's ``core_clk`` pin. No latency at the fast corner has been recorded for the present build. The routed top still misses sign-off's port skew (see the open items), so the port registers do not yet sit within 45 ps of that mean.
@@ -182,4 +183,4 @@ top kit ECO              not completed (run 75), so the ECO'd top, its share of 
                          the whole block's are not known yet.
 =======================  ========================================================================
 
-The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). The ECO'd lane's hand-off written earlier (``make handoff-lane-eco``) is of the database before the hold stage and has not been written again. The top's kit-update ECO has not run, so the top's and the whole block's share of changed cells is not known yet. The lane's share is 21.0% (run 60: 2,632 cells added and 2,618 resized of 25,001).
+The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO was in its first stage's route when these notes were written (run 75), so the top's and the whole block's share of changed cells are not known yet. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).

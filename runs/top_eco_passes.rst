@@ -92,6 +92,8 @@ power                        227.3 mW              227.8 mW
 
 The setup miss is one input path, ``dma_in_data[122]`` to ``u_xbar/g_port[8].g_on.u_slice/launch_data[122]``, with 11 hold buffers (about 330 ps at SS in the flat run). The port registers stand late against the mean at every corner, most at FF, and hold at FF on an input with a minimum delay of 0 then needs padding that setup at SS cannot pay for. The one clock-slew pin is ``g_link[2].g_on.u_link/height_q[10]``, which run 72 read at 63.1 ps.
 
+Why the port registers drift late from SS to FF, read from the sign-off's port-skew lines (no run made for it): the latest port register, ``u_dma/dma_out_data[13]``, is clocked at 619.0, 506.7 and 446.8 ps at SS, TT and FF against means of 574.5, 447.6 and 377.9 ps. Taking the mean's clock path as pure cell delay, the FF/SS and TT/SS ratios of cell delay are 0.658 and 0.779; splitting the DMA register's SS arrival into a part that scales so and a part that does not (wire) gives 503.5 ps and 115.5 ps from SS and FF, and that split predicts 507.7 ps at TT against the 506.7 ps measured. The DMA's clock path thus carries about 115 ps more of corner-independent wire delay than the mean path. Aimed at the mean at SS, such a register is necessarily late at FF; aimed about 20 ps early at SS, it would lie within 45 ps at every corner (about -20, +10 and +26 ps at SS, TT and FF by the same split). The register moves on the global routes (``top_clock_rehome.tcl``) aim at the slow corner's mean only. The next attempt is to choose each port register's leaf by its worst offset over SS and FF; it needs the top's global-route stage and everything after it again, about five hours, and was not started in this pass.
+
 Flat timing (``make flat-timing``, the top and eight copies of the lane, each on its own SPEF):
 
 ==============  =========================================================================
