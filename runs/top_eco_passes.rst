@@ -107,7 +107,7 @@ shift, SS, FF   met
 
 Across the lane boundary, from the strip into the lanes, hold is +1.5 ps at FF (run 36: -40.3 ps). From the lanes into the strip it misses by 3.5 ps, where the top's own analysis with the lane's timing views reads the same endpoints as met; the views and the flat netlist differ by about 5 ps there.
 
-``make top-targets`` on run 73 passes: 60,032 cells besides taps, fill and decap, 13.1% SLVT, widest channel 8.42 um, all five chains in order.
+``make top-targets`` on run 73 passes: 60,032 cells besides taps, fill and decap, 13.1% SLVT, widest channel 8.42 um, all five chains in order. ``make scan-shift-top`` shifts through all 37 chains of run 73's netlist (2,329 cycles) and passes, and ``make reset-xcheck`` passes. ``make handoff-top`` wrote the frozen top's views from run 73.
 
 Run 75: the top's kit ECO (first run)
 -------------------------------------
