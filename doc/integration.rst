@@ -179,8 +179,8 @@ top clocks               port skew 44.5 ps at SS (met), 59.1 ps at TT (72 of 299
                          68.9 ps at FF (180 over) against 45.45 ps, the port registers late
                          against the mean. Clock slew 71.3 ps against 60 ps at one register pin of
                          lane 2's link at TT.
-top kit ECO              not completed (run 75), so the ECO'd top, its share of changed cells and
-                         the whole block's are not known yet.
+top kit ECO              not completed (run 75): after its first stage setup -115.3 ps at SS on
+                         its own extraction; the second stage was routing.
 =======================  ========================================================================
 
-The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO was in its first stage's route when these notes were written (run 75), so the top's and the whole block's share of changed cells are not known yet. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).
+The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO was in its second stage's route when these notes were written (run 75); after its first stage 2.18% of the top's own cells and 16.65% of the whole block's had changed, and the final shares are not known yet. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).

@@ -747,3 +747,13 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - routing, lvs, ir and drc (388 of 1,936 windows) pass
      - 4 slew faults at SS; port skew met at SS, 59.1 ps at TT, 68.9 ps at FF; flat timing -28.8 ps setup, -3.5 ps hold
      - ``top_eco_passes.rst``
+   * - 75
+     - shg_top
+     - ``make top-kit-eco`` on run 73, first stage (kit swaps, repair, every signal net routed again); second stage started
+     - -115.3
+     - 
+     - -8.6
+     - 
+     - 0 router markers after seven passes (first stage)
+     - 330 AOI and OAI gates swapped, 933 cells added, 362 resized; 2.18% of the top's cells changed, 16.65% of the block's (interim); 1.14 ns slew at one pin
+     - ``top_eco_passes.rst``: second stage not finished

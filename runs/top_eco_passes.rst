@@ -113,3 +113,27 @@ Run 75: the top's kit ECO (first run)
 -------------------------------------
 
 ``make top-kit-eco TOP_THREADS=12`` on run 73's top, with the lane's kit ECO of run 68. The first stage (``kit_eco.tcl``) found every flop already LVT and swapped the frozen top's 330 AOI and OAI gates with an inverter each; with M2 to M5 capacitance raised by 12% it then repaired 397 slew faults (463 buffers), 37 setup endpoints and 184 hold endpoints (62 hold buffers): 933 cells added and 362 resized, 2,557 nets changed, so every signal net is routed again from the global routes. Its setup repair still takes buffers out (13 here), since ``kit_eco.tcl`` is shared with the lane, whose ECO signs off; the second stage, the top's own ECO script, keeps them.
+
+The first stage's router converged in seven passes (27,147, 2,351, 1,208, 91, 9, 9 and 0 markers), and the stage took 114 minutes (``6_1_kit_eco 6842 s``, with 19 minutes of it stopped while sign-off's routing check held the memory). Its report, on the kit's extraction (``6_1_kit_eco.rpt``)::
+
+    banned before      slvt_flop 0, aoi_oai_xp 0, aoi_oai_x1 330
+    banned after       slvt_flop 0, aoi_oai_xp 0, aoi_oai_x1 0
+    cells added        933 (kit 330, slew 463, setup -8, hold 135)
+    cells resized      362
+    nets changed       2557
+    router markers     0
+
+    corner   stage     setup ps    hold ps  slew over   cap over   worst slew
+    slow     frozen       -23.5        7.3         13          0   359.6/320
+    slow     eco         -115.3       11.6         12          0  1139.6/320
+    fast     frozen       191.9       -4.1          9          0   348.6/320
+    fast     eco          113.6       -8.6          9          0  1102.2/320
+
+The "frozen" lines are run 73's top read with the kit's 12% higher capacitance on M2 to M5. After the first stage's route setup at SS stands at -115.3 ps and one pin sees a slew of 1.14 ns: the picture of run 71, a stage whose setup repair takes buffers out (13 here) on estimates and then routes every net again. The changes counted by ``scripts/eco_changes.tcl`` on this stage's database against the frozen top, with the lane's of run 68 (``eco_change_table.tcl``)::
+
+    level                         frozen   added removed resized   moved changed   share
+    shg_lane                       25001    2632       0    2618       0    5250  21.00%
+    shg_top, own cells             60032     933      13     362       0    1308   2.18%
+    block, 8 lanes and top        260040   21989      13   21306       0   43308  16.65%
+
+These are interim figures: the second stage adds to them. It started at once (``6_2_kit_hold``, the top's ECO script on the first stage's own extraction): 177 slew faults (184 buffers), 12 setup endpoints, 334 hold endpoints (104 hold buffers), 473 cells added and 11 resized, 932 nets routed alone around the kept wiring. Its route was running when this record was written; its figures, the top's kit sign-off (``make top-kit-signoff``), ``eco-checks-top``, ``eco-netlist-checks`` and the ECO'd top's hand-off are still to come.

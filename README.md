@@ -22,7 +22,7 @@ Open, each in `signoff/pending` with its figure:
 - **Top slew**: 4 pins over 0.32 ns at SS, worst 0.3258 ns; none at TT or FF (run 74).
 - **Top clocks**: port skew is met at SS (44.5 ps) but is 59.1 ps at TT and 68.9 ps at FF against 45.45 ps, the port registers standing late against the mean; one clock pin sees 71.3 ps of slew at TT against 60 ps (run 74).
 - **Flat timing** across the hierarchy: setup -28.8 ps at SS and hold -3.5 ps at FF in `func` (the same DMA path; a lane-to-strip hold path), `shift` met (run 74).
-- **The top's kit ECO** (run 75) was still in its first stage's route when this was written, so the ECO'd top, its sign-off, its share of changed cells and the whole block's, and its hand-off are still to come.
+- **The top's kit ECO** (run 75) swapped all 330 banned gates of the frozen top, and its first stage routed every signal net again to no marker, but read setup -115.3 ps at SS and a 1.14 ns slew at one pin on its own extraction. Its second stage, the top's own ECO script on that route, was routing its 932 changed nets when this was written, so the ECO'd top's sign-off, its final share of changed cells (2.18% of the top's cells and 16.65% of the block's after the first stage) and its hand-off are still to come.
 
 In this pass the top's ECO on the routed database changed from one pass to two. The routed top of run 70 read setup -36.8 ps, hold -21.9 ps and 457 slew faults at SS on its own extraction. The ECO's single pass (run 71) closed most slew faults but lost 88 ps of setup: its setup repair had taken a buffer out of a 222 um net, which met on estimates and not once routed. Setup repair now keeps every buffer, and a second pass repairs the first pass's route on that route's own extraction and routes its 539 changed nets alone (run 73, `runs/top_eco_passes.rst`).
 
@@ -30,7 +30,7 @@ In this pass the top's ECO on the routed database changed from one pass to two. 
 |---|---|---|---|---|---|
 | cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 48.3 per sheet from the DMA, eight lanes (run 74, `bench`) | same RTL |
 | load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9 (run 74) | same RTL |
-| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | not run |
+| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | **-115.3 ps** after the first stage, own extraction (run 75); second stage not finished |
 | hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +1.6 ps (run 74) | not run |
 | slew | 0.32 ns | met (run 69) | met (run 69) | **4 pins over at SS**, 0.3258 ns (run 74) | not run |
 | clock port skew, clock slew | 45.45 ps, 60 ps | 24.1 ps, 29.2 ps (run 69) | 24.0 ps, 31.5 ps (run 69) | **68.9 ps at FF, 59.1 ps at TT**, 44.5 ps at SS; **71.3 ps at 1 pin** (run 74) | not run |
@@ -42,8 +42,8 @@ In this pass the top's ECO on the routed database changed from one pass to two. 
 | outline | lane at most 12,670 um2, top at most 191,300 um2 and about 4:1 | 12,665 um2 (run 45) | unchanged (run 69, `frozen`) | 191,223 um2, 876.5 x 218.2 um, 4.02:1 (runs 73, 74) | |
 | channels between lanes | at most 10 um | | | 8.42 um (run 73) | |
 | instances | lane 23,000 planned, top 14,000 planned besides the lanes | 21,224 at synthesis, 26,493 routed (runs 15, 23) | 27,633 (run 68) | 33,781 at synthesis; 60,032 routed besides taps, fill and decap (run 73) | |
-| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | not run |
-| share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | not run; block not known |
+| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | 0 after the first stage (run 75) |
+| share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | 2.18% of 60,032 after the first stage; block 16.65% (run 75, interim) |
 
 A bold figure misses its limit. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (`doc/spec.rst`, section "RTL freeze").
 
