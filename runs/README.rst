@@ -756,4 +756,4 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 0 router markers after seven passes (first stage)
      - 330 AOI and OAI gates swapped, 933 cells added, 362 resized; 2.18% of the top's cells changed, 16.65% of the block's (interim); 1.14 ns slew at one pin
-     - ``top_eco_passes.rst``: second stage not finished
+     - ``top_eco_passes.rst``: second stage then took setup to -27.2 ps, hold -8.3 ps, 3.0% changed

@@ -137,3 +137,5 @@ The "frozen" lines are run 73's top read with the kit's 12% higher capacitance o
     block, 8 lanes and top        260040   21989      13   21306       0   43308  16.65%
 
 These are interim figures: the second stage adds to them. It started at once (``6_2_kit_hold``, the top's ECO script on the first stage's own extraction): 177 slew faults (184 buffers), 12 setup endpoints, 334 hold endpoints (104 hold buffers), 473 cells added and 11 resized, 932 nets routed alone around the kept wiring. Its route was running when this record was written; its figures, the top's kit sign-off (``make top-kit-signoff``), ``eco-checks-top``, ``eco-netlist-checks`` and the ECO'd top's hand-off are still to come.
+
+Addendum: the second stage finished just before this pass ended. ``make top-kit-eco`` exited 0, with 473 cells added (184 slew, 289 hold) and 11 resized, and the 932 nets routed alone to 0 markers (``6_2_kit_hold.rpt``). On its own extraction it reads setup -27.2 ps at SS (from -115.3), hold -8.3 ps at FF and 10 slew pins at SS (worst 367.6 ps). The count by the make target (``kit_changes.txt``) is 3.0% of the frozen top's 60,040 cells: 1,406 added, 13 removed and 371 resized. The ECO'd top has a routed database and a GDS. It misses setup, hold and slew on its own extraction, and its sign-off, ``eco-checks-top``, ``eco-netlist-checks`` and hand-off have not run.

@@ -22,7 +22,7 @@ Open, each in `signoff/pending` with its figure:
 - **Top slew**: 4 pins over 0.32 ns at SS, worst 0.3258 ns; none at TT or FF (run 74).
 - **Top clocks**: port skew is met at SS (44.5 ps) but is 59.1 ps at TT and 68.9 ps at FF against 45.45 ps, the port registers standing late against the mean; one clock pin sees 71.3 ps of slew at TT against 60 ps (run 74).
 - **Flat timing** across the hierarchy: setup -28.8 ps at SS and hold -3.5 ps at FF in `func` (the same DMA path; a lane-to-strip hold path), `shift` met (run 74).
-- **The top's kit ECO** (run 75) swapped all 330 banned gates of the frozen top, and its first stage routed every signal net again to no marker, but read setup -115.3 ps at SS and a 1.14 ns slew at one pin on its own extraction. Its second stage, the top's own ECO script on that route, was routing its 932 changed nets when this was written, so the ECO'd top's sign-off, its final share of changed cells (2.18% of the top's cells and 16.65% of the block's after the first stage) and its hand-off are still to come.
+- **The top's kit ECO** (run 75) swapped all 330 banned gates of the frozen top, and its first stage routed every signal net again to no marker, but read setup -115.3 ps at SS and a 1.14 ns slew at one pin on its own extraction. Its second stage, the top's own ECO script on that route, completed: setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed. The ECO'd top's sign-off and hand-off are still to come, and so are the whole block's final share and a third repair pass.
 
 In this pass the top's ECO on the routed database changed from one pass to two. The routed top of run 70 read setup -36.8 ps, hold -21.9 ps and 457 slew faults at SS on its own extraction. The ECO's single pass (run 71) closed most slew faults but lost 88 ps of setup: its setup repair had taken a buffer out of a 222 um net, which met on estimates and not once routed. Setup repair now keeps every buffer, and a second pass repairs the first pass's route on that route's own extraction and routes its 539 changed nets alone (run 73, `runs/top_eco_passes.rst`).
 
