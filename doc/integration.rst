@@ -95,7 +95,7 @@ We expect software to bring the block up as follows:
 4. Write 1 to ``CTRL.APPLY``. A routing that names one source twice, or a source that does not exist, sets ``IRQ_STATUS.APPLY_ERROR`` and changes nothing. Otherwise ``APPLY_BUSY`` falls and ``APPLY_DONE`` is set within 16 ``fab_clk`` cycles.
 5. Start DMA and processor traffic.
 
-To change a route in mid-job, disable the lanes it touches, wait for their ``IDLE``, apply the new routing with them still disabled, wait for ``ROUTE_PENDING`` to fall, and enable them with a further apply. After a core reset alone, ``CORE_READY`` falls within 8 ``fab_clk`` cycles, every staged ``ENABLE`` is cleared, and the configuration is sent again by itself with the lanes disabled, so software must enable them with another apply.
+To change a route in mid-job, disable the lanes it touches, wait for their ``IDLE``, apply the new routing with them still disabled, wait for ``ROUTE_PENDING`` to fall, and enable them with a further apply. Read ``ROUTE_PENDING`` and ``IDLE`` from 64 ``fab_clk`` cycles after ``APPLY_DONE`` on, because the copies can be that old. After a core reset alone, ``CORE_READY`` falls within 8 ``fab_clk`` cycles, every staged ``ENABLE`` is cleared, and the configuration is sent again by itself with the lanes disabled, so software must enable them with another apply.
 
 Power
 -----
@@ -179,8 +179,10 @@ top clocks               port skew 44.5 ps at SS (met), 59.1 ps at TT (72 of 299
                          68.9 ps at FF (180 over) against 45.45 ps, the port registers late
                          against the mean. Clock slew 71.3 ps against 60 ps at one register pin of
                          lane 2's link at TT.
-top kit ECO              not completed (run 75): after its first stage setup -115.3 ps at SS on
-                         its own extraction; the second stage was routing.
+top kit ECO              completed (run 75). On its own extraction after the second stage: setup
+                         -27.2 ps at SS, hold -8.3 ps at FF, 10 pins over the slew limit at SS.
+                         3.0% of the top's cells changed. Its sign-off, own checks and hand-off
+                         have not run.
 =======================  ========================================================================
 
-The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO was in its second stage's route when these notes were written (run 75); after its first stage 2.18% of the top's own cells and 16.65% of the whole block's had changed, and the final shares are not known yet. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).
+The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO completed both stages (run 75) and changed 3.0% of the top's own cells (1,406 added, 13 removed and 371 resized of 60,040). The whole block's final share has not been computed. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).

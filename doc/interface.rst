@@ -57,9 +57,9 @@ port                 dir   width  description
 
 A request is made by holding ``ld_req_valid`` high, and it is taken in the cycle in which ``ld_req_ready`` is also high. Each request asks for exactly one sheet, the next one in sheet order. ``ld_req_ready`` is high for one cycle only, in a cycle that samples ``ld_req_valid`` high, and it is never high while the lane is in reset or disabled. Because ``ld_req_ready`` comes from a register, "in reset" and "disabled" count from the cycle after the first cycle that samples ``core_rst_n`` low or ``cfg_enable`` low.
 
-The lane takes a request only when the sheet's input rows are all in its line buffer, when it has a free entry for the sheet, and when the previous sheet's reads are done. The lane never takes the next request before the previous sheet's ``ld_beat_last`` has been sent, so the beats of two sheets are never interleaved.
+The lane takes a request only when the sheet's input rows are all in its line buffer, when it has a free entry for the sheet, and when the previous sheet's reads are done. The lane takes the next request at the earliest in the cycle after the previous sheet's ``ld_beat_last``, so the beats of two sheets are never interleaved.
 
-After the request is taken, the lane sends 25 beats. There is no back-pressure, and the beats may have gaps where the line buffer is busy with writes. Beat ``m = 5c + t`` (``0 <= c, t < 5``) is tile column ``c``, tile row ``t``. Its lane ``4i + j`` (``0 <= i, j < 4``) carries window pixel ``(x0 + 4c + i, y0 + 4t + j)``. ``ld_beat_last`` is high with beat 24 only.
+After the request is taken, the lane sends 25 beats. There is no back-pressure. The beats may have gaps, up to one after each of beats 0 to 3, and more where writes take the banks. Beat ``m = 5c + t`` (``0 <= c, t < 5``) is tile column ``c``, tile row ``t``. Its lane ``4i + j`` (``0 <= i, j < 4``) carries window pixel ``(x0 + 4c + i, y0 + 4t + j)``. ``ld_beat_last`` is high with beat 24 only.
 
 The load latency is the number of cycles from the cycle in which a request is taken to the cycle of its first beat. When the sheet's rows are written and no segment write is waiting, the lane takes a request within two cycles of ``ld_req_valid`` rising, and the load latency counted from ``ld_req_valid`` rising is at most 12 cycles.
 
@@ -95,7 +95,7 @@ port               dir   width  description
 
 A beat moves in a cycle in which ``dr_valid`` and ``dr_ready`` are both high. ``dr_ready`` comes from a register and may be high while ``dr_valid`` is low. The processor drains 32 beats for each started sheet, in the order of ``kn_start``, in the stream beat order above. The drain of a sheet may begin before its ``kn_done`` and may end after it. A beat whose ``dr_last`` does not match its position (high on a beat other than 31, or low on beat 31) sets the framing error, and the lane keeps counting by position.
 
-A sheet retires when its ``kn_done`` has arrived and its last drain beat has been taken. Sheets retire in order. The lane holds at most six sheets between taking the request and retiring, so a sheet may take up to 384 cycles from request to retirement before it slows the lane. ``dr_ready`` is low in reset (counted as for ``ld_req_ready``), while the lane holds no started sheet whose drain is open, and while write-back has no room.
+A sheet retires when its ``kn_done`` has arrived and its last drain beat has been taken. Sheets retire in order. The lane holds at most six sheets between taking the request and retiring. A sheet may take about 300 cycles from request to retirement before it slows the lane, a limit that the line buffer's room sets. ``dr_ready`` is low in reset (counted as for ``ld_req_ready``), while the lane holds no started sheet whose drain is open, and while write-back has no room. It is high for a sheet at the earliest in the cycle after its ``kn_start``.
 
 Crossbar ports
 ^^^^^^^^^^^^^^
@@ -137,7 +137,7 @@ port                dir   width  description
 
 The lane leaves the idle state in the first cycle in which ``cfg_enable`` is high while ``sts_idle`` is high. It takes ``cfg_height`` and ``cfg_fill`` from that cycle only and keeps them while enabled, ``sts_idle`` is low from the next cycle on, and an ``xin`` beat in that cycle is beat 0 of the new image. A height of 0 is taken as 1.
 
-Disabling a lane (``cfg_enable`` low) stops new requests. Sheets already taken finish: their beats are sent, their ``kn_done`` and drain beats are taken, and their results go out on ``xout``. Input beats stored in the line buffer, and every ``xin`` beat that arrives while the lane is disabled, are dropped, and their credits are returned. The line-buffer state and the position counters are cleared. When no sheet is held and no beat is stored, ``sts_idle`` rises. Enabling the lane again starts a new image at sheet ``(0, 0)`` and beat 0. ``sts_error`` is cleared when the lane leaves the idle state.
+Disabling a lane (``cfg_enable`` low) stops new requests. Sheets already taken finish: their beats are sent, their ``kn_done`` and drain beats are taken, and their results go out on ``xout``. Input beats stored in the line buffer, and every ``xin`` beat that arrives while the lane is disabled, are dropped, and their credits are returned. The line-buffer state and the position counters are cleared. When no sheet is held and no beat is stored, ``sts_idle`` rises. Enabling the lane again starts a new image at sheet ``(0, 0)`` and beat 0. A lane enabled again before ``sts_idle`` rises finishes as when disabled, shows ``sts_idle`` for one cycle and leaves the idle state in that cycle. ``sts_error`` is cleared when the lane leaves the idle state.
 
 Scheduling
 ^^^^^^^^^^
@@ -246,16 +246,16 @@ offset     name               access  fields
 
 Lane registers exist for ``i`` below ``LANES``. ``0x02C+16i`` and every other offset are unmapped. The reset values are 0, except ``ROUTE_LANES``, which resets to 0xFFFF_FFFF, ``ROUTE_DMA``, which resets to 0xF, and ``HEIGHT``, which resets to 64.
 
-Source codes are 0 to 7 for lane ``i``'s write-back, 8 for the DMA input, and 15 for no source. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+Source codes are 0 to 7 for lane ``i``'s write-back, 8 for the DMA input, and 15 for no source. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``CTRL`` reads as 0. ``IRQ_STATUS.FRAME_ERROR`` is set when a lane's ``LANE_STATUS.ERROR`` rises. ``STATUS.CONFIG_DIFFERS`` is set only by a fabric reset (see Resets).
 
 Staged configuration and apply
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The RW registers hold a staged configuration in the fabric domain. Writing them changes nothing in the core. A write of 1 to ``CTRL.APPLY`` sends the whole staged configuration (``ROUTE_*`` and every lane's ``ENABLE``, ``HEIGHT`` and ``FILL``) to the core as one unit.
 
-The apply is first checked. A routing that names one source for two destinations, or names a code from 9 to 14, or a lane code at or above ``LANES``, refuses the apply: ``IRQ_STATUS.APPLY_ERROR`` is set and nothing is sent. Otherwise ``STATUS.APPLY_BUSY`` rises in the next cycle, and when the core has captured the configuration ``APPLY_BUSY`` falls and ``IRQ_STATUS.APPLY_DONE`` is set. An apply takes at most 16 ``fab_clk`` cycles while the core runs. Writes to staged registers while ``APPLY_BUSY`` is high are taken and go out with the next apply.
+The apply is first checked. A routing that names one source for two destinations, or names a code from 9 to 14, or a lane code at or above ``LANES``, or gives a lane destination at or above ``LANES`` a source other than 15, refuses the apply: ``IRQ_STATUS.APPLY_ERROR`` is set and nothing is sent. Otherwise ``STATUS.APPLY_BUSY`` rises in the next cycle, and when the core has captured the configuration ``APPLY_BUSY`` falls and ``IRQ_STATUS.APPLY_DONE`` is set. An apply takes at most 16 ``fab_clk`` cycles while the core runs. Writes to staged registers while ``APPLY_BUSY`` is high are taken and go out with the next apply.
 
-In the core, the lane fields take effect in the cycle after the capture. A routing change takes effect only when every source whose destination changes holds all its credits and every destination whose source changes has an empty buffer (``sts_xin_empty``, or an empty DMA output buffer). Until then ``STATUS.ROUTE_PENDING`` is high and the old routing stays. A disabled lane drops its input beats and returns their credits, so disabling the lanes on a route always lets a routing change complete. A route change is safe only while the lanes that it touches are disabled and show ``IDLE``, because a lane's credit and buffer state reaches the route control a few cycles late. To change a route in mid-job, software disables those lanes, waits for their ``IDLE``, applies the new routing with the lanes still disabled, waits for ``ROUTE_PENDING`` to fall and then enables them with a further apply. If one apply both changes a lane's source and enables it, the enable takes effect at once while the change is still pending, and beats of the old source that are still on their way are stored as the start of the lane's new image.
+In the core, the lane fields take effect in the cycle after the capture. A routing change takes effect only when every source whose destination changes holds all its credits and every destination whose source changes has an empty buffer (``sts_xin_empty``, or an empty DMA output buffer). Until then ``STATUS.ROUTE_PENDING`` is high and the old routing stays. A disabled lane drops its input beats and returns their credits, so disabling the lanes on a route always lets a routing change complete. A route change is safe only while the lanes that it touches are disabled and show ``IDLE``, because a lane's credit and buffer state reaches the route control a few cycles late. To change a route in mid-job, software disables those lanes, waits for their ``IDLE``, applies the new routing with the lanes still disabled, waits for ``ROUTE_PENDING`` to fall and then enables them with a further apply. ``ROUTE_PENDING`` and ``IDLE`` are read from 64 ``fab_clk`` cycles after ``APPLY_DONE`` on, because the copies can be that old. If one apply both changes a lane's source and enables it, the enable takes effect at once while the change is still pending, and beats of the old source that are still on their way are stored as the start of the lane's new image.
 
 A lane write-back that has no destination drops its beats at its crossbar slice and gets their credits back at once, so it never stalls and a later route change can complete. A destination with no source receives nothing. While a pending change touches the DMA input, ``dma_in_ready`` is low.
 
@@ -268,7 +268,7 @@ Both resets together return the whole block to the reset values above.
 
 A fabric reset alone (``fab_rst_n`` low) returns the register file to its reset values. The core keeps running on the configuration it has applied, and DMA and processor traffic go on. After the reset, ``STATUS.CONFIG_DIFFERS`` is high until the next apply completes if the core was ready when the fabric reset ended, because the staged registers no longer show what the core runs. ``LANE_STATUS`` and ``ROUTE_PENDING`` read 0 until the first status refresh, within 64 ``fab_clk`` cycles. An apply that was in flight when the fabric reset came either completes in the core with the configuration that was sent, or has no effect.
 
-A core reset alone (``core_rst_n`` low) returns the core to its defaults: all lanes disabled and idle, no routes, every buffer empty, every source with 16 credits, and ``dma_in_ready``, ``ld_req_ready`` and ``dr_ready`` low. ``STATUS.CORE_READY`` falls within 8 ``fab_clk`` cycles of the start of a core reset of any length, and ``IRQ_STATUS.CORE_RESET`` is set. The register file then clears every staged ``ENABLE`` and abandons an apply in flight. When the core has left reset and has seen the fabric side acknowledge the reset, ``CORE_READY`` rises, and the register file sends its staged configuration again by itself (with every lane disabled), which sets ``APPLY_BUSY`` and later ``APPLY_DONE``. A configuration sent before the core reset is never applied after it. An apply written in the few ``fab_clk`` cycles before ``CORE_READY`` falls can still get OKAY, and is then abandoned like any apply in flight. Software re-enables the lanes with another apply.
+A core reset alone (``core_rst_n`` low) returns the core to its defaults: all lanes disabled and idle, no routes, every buffer empty, every source with 16 credits, and ``dma_in_ready``, ``ld_req_ready`` and ``dr_ready`` low. ``STATUS.CORE_READY`` falls within 8 ``fab_clk`` cycles of the start of a core reset of any length, while ``core_clk`` runs, and ``IRQ_STATUS.CORE_RESET`` is set. The register file then clears every staged ``ENABLE`` and abandons an apply in flight. When the core has left reset and has seen the fabric side acknowledge the reset, ``CORE_READY`` rises, and the register file sends its staged configuration again by itself (with every lane disabled, whatever ``ENABLE`` is staged by then), which sets ``APPLY_BUSY`` and later ``APPLY_DONE``. A configuration sent before the core reset is never applied after it. An apply written in the few ``fab_clk`` cycles before ``CORE_READY`` falls can still get OKAY, and is then abandoned like any apply in flight. Software re-enables the lanes with another apply.
 
 The processor and DMA ports of the core see the core reset through the top's synchronizer and pipeline. ``dma_in_ready`` and ``dma_out_valid`` fall in the cycle in which ``core_rst_n`` is first sampled low, and a beat in the DMA output buffer is lost. They stay low until the DMA's own part of the strip has been reset and released, so a reset that spans a single clock edge neither shows a beat from before it nor takes a beat that it then loses. Each lane enters reset within 4 ``core_clk`` cycles of ``core_rst_n`` falling and leaves it within 8 cycles of ``core_rst_n`` rising. A beat or request taken before a lane enters reset is lost. The first cycle in which the lane's ``ld_req_ready`` or ``dr_ready`` can be high is its first cycle out of reset.
 

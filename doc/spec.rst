@@ -111,7 +111,7 @@ clock          period      domain                             notes
 both, shift    10 ns       every scan chain                   100 MHz
 =============  ==========  =================================  ====================================
 
-Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_R``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
+Clock gates are inferred in synthesis (``ICGx1_ASAP7_75t_L``) with the test enable on ``scan_en``. In the lane, ``core_clk`` enters at the centre of the north edge, and the SRAM clock pins join the register tree after it is built, which keeps the macros from getting a tree of their own. Each bank gets its own clock buffer beside its pin, fed from the net above the nearest leaf buffer, because a bank hung on a leaf net was clocked 60 to 80 ps after the registers against its 50 ps of hold. The planned insertion delay is about 250 ps.
 
 At the top, the lane clock pins are taken off ``core_clk`` before the tree builder runs, so it builds a tree for the strip's registers alone. The lanes then get a trunk of their own: a binary tree of buffers from the middle of the lane row, each at the midpoint of the lanes it serves, with repeaters on branches longer than 110 um and a buffer just above each lane clock pin. The trunk runs 60 um above the lanes, near the strip's north edge. Placed just above the lanes, among the wires into their pins, its branches were routed at twice their length and reached the lanes 210 ps after their estimate. With equal lanes on an equal pitch every lane pin sees the same stages, wire and load. The tree builder's leaf clusters hold at most 8 registers within 20 um, because global routing keeps only the upper clock nets on M4 and above, and leaf nets on M2 and M3 in the strip ran two to three times their bounding box. The tree builder clusters the strip and the west band together, and it once hung ten DMA and port-8 slice registers on a strip branch that reached them 190 ps after the mean. Hold repair then buffered DMA inputs that those registers share with the rest of the DMA, which cost the others their setup. So every branch whose registers all arrive more than 50 ps after the mean takes its clock from an earlier net of its own path, by their mean lateness, in two passes. The register tree's last level of upper nets, which drive the leaf buffers, spans up to 170 um, because the tree is centred on the bounding box that the west band stretches to the full height and its buffers move up out of the channels; one such net clocked its loads from 507 to 619 ps on run 57's routed top. Where the worst of them spreads over 40 ps, every net of that level gets a buffer for each group of its loads within 25 um, at the group's centre (``flow/scripts/clock_split.tcl``), so that each long wire ends in one buffer input; the level count stays the same for every leaf. The lane's own tree is taken as the mean clock arrival at its registers at the slow corner, which the lane's final stage measures (231 ps), and buffers are added ahead of the register tree, or ahead of the trunk, until the top registers and the lane registers see the clock within one buffer delay of each other. Once the design is globally routed, the two are compared again on the global routes, and buffers are added at the root, or taken out, until they agree within half a buffer delay. Still on the global routes, a register that lies far from the mean (a register on a port path more than 30 ps from the port registers' mean, any other more than 50 ps late) moves to a leaf within 30 um, behind the same clock gate, whose registers lie near it. Slew, setup and hold are then repaired on the global routes' parasitics, so that the repair cells are routed with the rest. Each repair step is legalised and its nets are routed again before the next, with repair cells that fall in a channel moved up into the strip first, and setup is repaired once more after hold: in run 35 one legalisation after all three steps cost 156 ps of setup, which no later step saw. Between the slew repair and the setup repair, a hold buffer of the tree stage whose path now misses setup (within the 5 ps setup margin) comes out where every path through it keeps the 6 ps hold margin at each corner after losing at most 50 ps at SS and 25 ps at FF, the most that one buffer with its wire took on run 36 (``flow/scripts/hold_trim.tcl``, which the routed top's ECO also uses). Moving whole late branches up their own path as well, with each repair step legalised before the next, was tried in run 39 and not kept: setup at the end of the stage improved from -196.2 to -97.5 ps, but hold at FF fell from -34.5 to -122.8 ps and the port registers spread further (``runs/top_closure.rst``). A flat timing script checks the skew across the boundary.
 

@@ -8,7 +8,7 @@ The top (876 x 218 um, run 73, drawn by `scripts/layout_picture.py`) has the eig
 
 ## Status
 
-Figures come from the flow of commit 6c06e7d (the top) and ff51ba9 (the lane), built on one machine in runs 63 to 75 (`runs/README.rst`). Release 1.0 is not tagged: the top does not sign off yet, and the top's kit ECO has not completed.
+Figures come from the flow of commit 6c06e7d (the top) and ff51ba9 (the lane), built on one machine in runs 63 to 75 (`runs/README.rst`). Release 1.0 is not tagged: the top does not sign off yet, and the top's kit ECO has not been signed off.
 
 Closed:
 
@@ -30,20 +30,20 @@ In this pass the top's ECO on the routed database changed from one pass to two. 
 |---|---|---|---|---|---|
 | cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 48.3 per sheet from the DMA, eight lanes (run 74, `bench`) | same RTL |
 | load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9 (run 74) | same RTL |
-| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | **-115.3 ps** after the first stage, own extraction (run 75); second stage not finished |
-| hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +1.6 ps (run 74) | not run |
-| slew | 0.32 ns | met (run 69) | met (run 69) | **4 pins over at SS**, 0.3258 ns (run 74) | not run |
+| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | **-27.2 ps** after the second stage, own extraction (run 75); sign-off not run |
+| hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +1.6 ps (run 74) | **-8.3 ps**, own extraction (run 75) |
+| slew | 0.32 ns | met (run 69) | met (run 69) | **4 pins over at SS**, 0.3258 ns (run 74) | **10 pins over at SS**, own extraction (run 75) |
 | clock port skew, clock slew | 45.45 ps, 60 ps | 24.1 ps, 29.2 ps (run 69) | 24.0 ps, 31.5 ps (run 69) | **68.9 ps at FF, 59.1 ps at TT**, 44.5 ps at SS; **71.3 ps at 1 pin** (run 74) | not run |
 | static IR drop | lane 0.4% per rail, block 1.6% | 0.26% (run 69) | 0.26% (run 69) | 1.48%, each lane drawing 24.13 mW (run 74) | not run |
-| routing, DRC, LVS | clean | pass (run 69) | pass (run 69) | pass; DRC on 388 of 1,936 windows (run 74) | not run |
+| routing, DRC, LVS | clean | pass (run 69) | pass (run 69) | pass; DRC on 388 of 1,936 windows (run 74) | router at 0 markers (run 75); sign-off not run |
 | timing flat across the hierarchy | at least 0 | | not run | **-28.8 ps setup at SS, -3.5 ps hold at FF** in func, shift met (run 74) | not run |
 | partition utilization | 52% when placed | 50.6% placed (`make lane-check`, run 38), 54.4% routed (run 69) | 54.7% routed (run 69) | | |
 | SLVT share | at most 25% | 19.4% (run 23) | | 13.1% of 60,032 routed cells (run 73, `make top-targets`) | not run |
 | outline | lane at most 12,670 um2, top at most 191,300 um2 and about 4:1 | 12,665 um2 (run 45) | unchanged (run 69, `frozen`) | 191,223 um2, 876.5 x 218.2 um, 4.02:1 (runs 73, 74) | |
 | channels between lanes | at most 10 um | | | 8.42 um (run 73) | |
 | instances | lane 23,000 planned, top 14,000 planned besides the lanes | 21,224 at synthesis, 26,493 routed (runs 15, 23) | 27,633 (run 68) | 33,781 at synthesis; 60,032 routed besides taps, fill and decap (run 73) | |
-| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | 0 after the first stage (run 75) |
-| share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | 2.18% of 60,032 after the first stage; block 16.65% (run 75, interim) |
+| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | 0 after the first stage; the second stage had them on its dont-use list, not counted after it (run 75) |
+| share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | 3.0% of 60,040 (1,406 added, 13 removed, 371 resized; run 75); block share not computed |
 
 A bold figure misses its limit. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (`doc/spec.rst`, section "RTL freeze").
 
@@ -55,7 +55,7 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - The ECO scripts take the signal wiring off and route every net again from the global routes when they change thousands of nets, because routes of the changed nets alone stalled then (685 markers on the lane in run 42, 1,760 on the top in run 43). This converges, but the new wiring changes the coupling on every net: it moved hold on a lane scan path below zero (runs 53 to 56), and at the top it moves setup and hold by 10 to 20 ps against the repair's estimates (runs 71, 73). A second stage on the routed database's own extraction mends this: the kit ECO's hold stage on the lane (runs 60, 61), and at the top a second pass of the top's ECO script, in the frozen flow and in the kit ECO (run 73). The kit ECO's first stage (`kit_eco.tcl`, shared with the lane) still lets setup repair take buffers out, the fault behind run 71's loss; at the top the second stage repairs after it. Changing it would rebuild the lane's kit ECO, which signs off, and was left for now.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
-- Flat timing has not run on the ECO'd netlists, and scan shift and the reset check not on the ECO'd top, which does not exist yet; `make eco-netlist-checks` therefore fails on the missing top (run 62).
+- Flat timing has not run on the ECO'd netlists, and scan shift and the reset check have not run on the ECO'd top of run 75 (`make eco-netlist-checks` was last run in run 62, before that top existed, and failed on it).
 - In the ECO report's second pass, the line `nets rerouted 0` counts only nets cleared after a stop on a pin without an access point; the nets routed are the changed ones (539 in run 73).
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top, with the new scoreboard flags, the draw left four survivors. The bench gained a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows, which catch the forced flag of cell 1, row 12 (mutant 22). Two are equivalent: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads, and write-queue entry 5 taking the high word in bank 0 (mutant 107), which only ever holds rows whose second beat puts it there. A port digest of every cycle matched a control build over the ten runs and stress seeds 3 to 16. The fourth releases every core reset one cycle earlier (mutant 12), inside the interface's bound of 8 cycles.
