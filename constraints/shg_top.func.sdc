@@ -68,8 +68,9 @@ set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_ou
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[36]}]
 
 # CORE RESET
-# The reset asserts through the synchronizer's clear straight into the DMA
-# ready, which must fall within the cycle, so it is bounded to one core period.
+# The reset asserts through the synchronizer's clear into the registers that
+# sample it, the reset tree's root and the DMA's port gate, which must see it
+# at the next edge, so it is bounded to one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # Release is resolved by the two synchronizer stages, so removal is not checked.
 set_false_path -hold -from [get_ports core_rst_n]

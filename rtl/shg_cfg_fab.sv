@@ -1,7 +1,7 @@
 // Fabric side of the configuration and status crossings.
 module shg_cfg_fab (
   input  logic fab_clk,
-  input  logic fab_rst_n,
+  input  logic fab_rst_n,               // fabric reset, assertion synchronized in the top
 
   // staged configuration and apply requests
   input  logic [8:0][3:0] route_staged,
@@ -152,9 +152,10 @@ module shg_cfg_fab (
   end
 
   // The held copy changes only while the request and the synchronized
-  // acknowledge are both low. A resend always goes out with every lane off.
+  // acknowledge are both low, and never during a fabric reset. A resend
+  // always goes out with every lane off.
   always_ff @(posedge fab_clk) begin
-    if ((state_q == ARM) & ~ack_sync & ready_sync) begin
+    if (fab_rst_n & (state_q == ARM) & ~ack_sync & ready_sync) begin
       hold_route <= route_staged;
       hold_enable <= enable_staged & {8{~resend_active_q}};
       hold_height <= height_staged;
@@ -166,10 +167,13 @@ module shg_cfg_fab (
 
   // CORE RESET HANDSHAKE
   // During a fabric reset the differs flag samples whether the core runs,
-  // so a reset of both domains leaves it low.
+  // so a reset of both domains leaves it low. The previous-ready flag takes
+  // the same sample, so the view of the core at the end of the reset is one:
+  // if the core counted as ready then, a fall of CORE_READY after it is a
+  // core reset, and otherwise the differs flag is low.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      ready_prev_q <= 1'b0;
+      ready_prev_q <= ready_sync;
       reset_seen_q <= 1'b0;
       differs_q <= ready_sync;
     end else begin

@@ -37,6 +37,7 @@ module shg_dma (
 
   logic [1:0] live_history_q;        // live at the last two edges
   logic ports_open;
+  logic dst_credit_q;
 
   logic [4:0] credits_q;
   logic accept;
@@ -63,12 +64,14 @@ module shg_dma (
   // the history here copies the first two. The ports open only when no low
   // sample of live is still on its way to rst_n. Otherwise a core reset over
   // a single edge opens them for a cycle on a buffer and credits that the
-  // strip reset is about to clear.
+  // strip reset is about to clear. live is cleared asynchronously, so it is
+  // used only through its samples: the ports close at the first edge that
+  // samples it low, and every register of the engine sees the same cycle.
   always_ff @(posedge clk) begin
     live_history_q <= {live_history_q[0], live};
   end
 
-  assign ports_open = live & (&live_history_q) & rst_n;
+  assign ports_open = (&live_history_q) & rst_n;
 
   // INPUT CREDITS
   assign dma_in_ready = ports_open & src_routed & (credits_q != 5'd0) & ~src_hold;
@@ -138,7 +141,15 @@ module shg_dma (
 
   assign dma_out_data = out_data_q;
   assign dma_out_last = out_last_q;
-  assign dst_credit = take;
+  // The credit leaves from a register, since dma_out_ready arrives late.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dst_credit_q <= 1'b0;
+    else
+      dst_credit_q <= take;
+  end
+
+  assign dst_credit = dst_credit_q;
   assign dst_empty = ~out_valid_q & ~fifo_filled;
 
 endmodule

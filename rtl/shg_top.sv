@@ -166,6 +166,8 @@ module shg_top #(
 
   // CORE RESET
   logic core_rst_sync_n;
+  logic fab_rst_seen_n;
+  logic fab_rst_sync_n;
   logic [7:0] lane_rst_n;
   logic [8:0] strip_rst_n;
 
@@ -283,12 +285,27 @@ module shg_top #(
     .strip_rst_n (strip_rst_n)
   );
 
+  // FABRIC RESET
+  // fab_rst_n may fall at any time, as the AHB-Lite reset may, and rises
+  // synchronously to fab_clk. Its fall reaches the register file and the
+  // fabric side of the crossings through a two-flop synchronizer, so all
+  // their registers enter reset at the same edge, two edges after the first
+  // that samples it low. Its rise acts at once, so an address phase is still
+  // taken in the first cycle after it.
+  shg_sync2 u_fab_reset_sync (
+    .clk (fab_clk),
+    .d   (fab_rst_n),
+    .q   (fab_rst_seen_n)
+  );
+
+  assign fab_rst_sync_n = fab_rst_n | fab_rst_seen_n;
+
   // REGISTER FILE
   shg_ahb_regs #(
     .LANES (LANES)
   ) u_regs (
     .fab_clk           (fab_clk),
-    .fab_rst_n         (fab_rst_n),
+    .fab_rst_n         (fab_rst_sync_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans_active (ahb_htrans[1]),
@@ -323,7 +340,7 @@ module shg_top #(
   // CONFIGURATION CROSSING, FABRIC SIDE
   shg_cfg_fab u_cfg_fab (
     .fab_clk          (fab_clk),
-    .fab_rst_n        (fab_rst_n),
+    .fab_rst_n        (fab_rst_sync_n),
     .route_staged     (route_staged),
     .enable_staged    (enable_staged),
     .height_staged    (height_staged),

@@ -38,11 +38,7 @@ module shg_xbar_slice (
   logic launch_valid_q;
   logic [127:0] launch_data_q;
   logic launch_last_q;
-  logic launch_credit_q;
-  logic in_credit_q;
-  logic out_valid_q;
-  logic [127:0] out_data_q;
-  logic out_last_q;
+  logic sink_credit_q;
 
   logic routed;
   logic pick_valid;
@@ -65,15 +61,18 @@ module shg_xbar_slice (
 
   // SOURCE
   // A source without a destination is a sink. Its beats are dropped here and
-  // their credits returned at once, so an unrouted write-back never stalls
-  // and holds all its credits again when it is next routed.
+  // their credits returned in the next cycle, so an unrouted write-back never
+  // stalls and holds all its credits again when it is next routed.
+  // A credit from the strip passes the slice without a register: the
+  // source's own counter (the DMA) or input register (write-back) takes it,
+  // which keeps the longest credit loop within the 16 credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_valid_q <= 1'b0;
-      in_credit_q <= 1'b0;
+      sink_credit_q <= 1'b0;
     end else begin
       launch_valid_q <= in_valid & routed;
-      in_credit_q <= (|(credit_select_q & bus_credit)) | (in_valid & ~routed);
+      sink_credit_q <= in_valid & ~routed;
     end
   end
 
@@ -87,7 +86,7 @@ module shg_xbar_slice (
   assign launch_valid = launch_valid_q;
   assign launch_data = launch_data_q;
   assign launch_last = launch_last_q;
-  assign in_credit = in_credit_q;
+  assign in_credit = (|(credit_select_q & bus_credit)) | sink_credit_q;
 
   // DESTINATION
   always_comb begin
@@ -101,26 +100,13 @@ module shg_xbar_slice (
 
   assign pick_valid = |(feed_q & bus_valid);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      launch_credit_q <= 1'b0;
-    end else begin
-      out_valid_q <= pick_valid;
-      launch_credit_q <= out_credit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      out_data_q <= pick_data;
-      out_last_q <= pick_last;
-    end
-  end
-
-  assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
-  assign out_last = out_last_q;
-  assign launch_credit = launch_credit_q;
+  // The selected beat goes to the destination without a register here: the
+  // line buffer's input register or the DMA's output buffer takes it. The
+  // destination's credit, a register in the line buffer or the DMA, is
+  // launched onto the strip as it comes.
+  assign out_valid = pick_valid;
+  assign out_data = pick_data;
+  assign out_last = pick_last;
+  assign launch_credit = out_credit;
 
 endmodule
