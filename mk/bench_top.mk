@@ -5,7 +5,8 @@ BENCH_TOP_RTL ?= $(if $(BENCH_TOP_JSON_FILES),$(BENCH_TOP_JSON_FILES),$(BENCH_TO
 BENCH_TOP_FAKERAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 BENCH_TOP_TB := tb/shg_top_tb_pkg.sv tb/shg_top_tb_proc.sv tb/shg_top_tb.sv
 BENCH_TOP_RUNS := test=workload test=latency test=route test=fabric_reset test=core_reset \
-  test=dma_reset test=ahb_errors test=disable_route test=stress,seed=1 test=stress,seed=2 test=tall
+  test=dma_reset test=ahb_errors test=disable_route test=stress,seed=1 test=stress,seed=2 test=tall \
+  test=link_rate test=dma_reset_edge test=fabric_reset_split test=fabric_release_core_reset
 BENCH_TOP_VECTORS := $(addprefix tests/cases/top_,chain.hex short.hex pair.hex stress1.hex stress2.hex)
 
 .PHONY: bench-top bench-top-build bench-top-vectors

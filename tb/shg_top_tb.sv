@@ -515,6 +515,7 @@ module shg_top_tb;
   int core_since_rise = 1000;                // edges that sampled core_rst_n high since it was last low
   bit core_was_low = 0;
   bit core_started = 0;                      // core_rst_n sampled high at least once
+  bit ports_judged_after_edge = 0;           // DMA ports judged after the first edge of a core reset
 
   function automatic string reset_window();
     if (core_since_rise == 0)
@@ -522,7 +523,13 @@ module shg_top_tb;
     return $sformatf("%0d cycles after a core reset", core_since_rise);
   endfunction
 
+  // A core reset shorter than a cycle is sampled by no edge, but the
+  // synchronizer still takes it, so its fall starts the count here.
+  always @(negedge core_rst_n)
+    core_since_fall = 0;
+
   always @(posedge core_clk) begin
+    bit first_edge;
     core_cycle <= core_cycle + 1;
 
     if (!core_rst_n) begin
@@ -539,11 +546,12 @@ module shg_top_tb;
 
     if (core_rst_n)
       core_started = 1;
+    first_edge = ports_judged_after_edge && !core_rst_n && core_since_fall == 1;
 
     // Judge nothing in the first two cycles of power-on, because an
     // asynchronous reset flop is only cleared at its first clock edge in a
     // netlist started from random values.
-    if (!core_rst_n && dma_in_ready && core_cycle >= 2)
+    if (!core_rst_n && dma_in_ready && core_cycle >= 2 && !first_edge)
       fail("dma_in_ready high in a cycle that samples core_rst_n low");
     if (dma_in_blocked && dma_in_ready)
       fail("dma_in_ready high while the DMA input has no route or a pending route change");
@@ -552,7 +560,7 @@ module shg_top_tb;
     // cycles after its release, the bound for leaving reset. A beat moved in
     // that window belongs to a buffer or to credits that the reset clears, and
     // no routing can have been sent again by then.
-    if (core_started && core_since_rise <= 8) begin
+    if (core_started && core_since_rise <= 8 && !first_edge) begin
       if (dma_in_ready === 1'b1)
         fail({"dma_in_ready high ", reset_window()});
       if (dma_out_valid === 1'b1)
@@ -1813,6 +1821,600 @@ module shg_top_tb;
       check_lane_status(lane, sheets_per_image, 0, 0, "tall image");
   endtask
 
+  // CROSSBAR LINK RATE
+  // A link runs at one beat per cycle over any distance along the strip. The
+  // receiving lane takes no sheet, so nothing retires and its first four
+  // bands are written as they come. Only the link's credits can hold a beat.
+  localparam int LINK_HEIGHT = 160;
+  localparam int LINK_DMA_BEATS = 512;
+  localparam int LINK_SHEETS = 6;
+  localparam int LINK_DRAIN_BEATS = LINK_SHEETS * DRAIN_BEATS;
+  localparam int LINK_DRAIN_CYCLES = 193;
+
+  int link_source = -1;                      // DMA, or the lane whose drain beats are counted
+  int link_wanted = 0;
+  int link_beats = 0;
+  longint link_first = 0;
+  longint link_last = 0;
+
+  always @(posedge core_clk) begin
+    bit moved;
+    moved = 0;
+    if (link_source == DMA)
+      moved = dma_in_valid && dma_in_ready === 1'b1;
+    else if (link_source >= 0)
+      moved = sp_dr_valid[link_source] && sp_dr_ready[link_source] === 1'b1;
+    if (moved && core_rst_n && link_beats < link_wanted) begin
+      if (link_beats == 0)
+        link_first = core_cycle;
+      link_last = core_cycle;
+      link_beats++;
+    end
+  end
+
+  task automatic link_count(int source, int beats);
+    @(negedge core_clk);
+    link_source = source;
+    link_wanted = beats;
+    link_beats = 0;
+  endtask
+
+  // Every lane off, the new routing alone, then the lanes on, as the routes
+  // of a running job are changed.
+  task automatic link_connect(int sender, int receiver);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_enable[lane] = 0;
+      proc_may_take[lane] = 0;
+    end
+    stage_config();
+    apply_config("link: lanes off");
+    for (int lane = 0; lane < LANES; lane++)
+      wait_idle(lane, "link: lanes off");
+
+    routes_clear();
+    if (sender == DMA)
+      route_source[receiver] = DMA;
+    else begin
+      route_source[sender] = DMA;
+      route_source[receiver] = sender;
+    end
+    stage_config();
+    apply_config("link: routing");
+    wait_fab(80);
+    wait_status(ROUTE_PENDING, 32'h0, 400, "link: routing");
+
+    proc_restart_lane(receiver, -1);
+    proc_continuous[receiver] = 0;
+    proc_tokens[receiver] = 0;
+    proc_may_take[receiver] = 1;
+    lane_enable[receiver] = 1;
+    if (sender != DMA) begin
+      proc_restart_lane(sender, 0);
+      proc_continuous[sender] = 0;
+      proc_tokens[sender] = LINK_SHEETS;
+      proc_depth[sender] = LINK_SHEETS;
+      proc_latency[sender] = 10;
+      proc_gap_percent[sender] = 100;
+      proc_may_take[sender] = 1;
+      lane_enable[sender] = 1;
+    end
+    stage_config();
+    apply_config("link: lanes on");
+  endtask
+
+  task automatic link_from_dma(int lane);
+    int cycles;
+    int waited;
+    link_connect(DMA, lane);
+    link_count(DMA, LINK_DMA_BEATS);
+    dma_in_start(0, LINK_DMA_BEATS, 0);
+    waited = 0;
+    while (link_beats < LINK_DMA_BEATS && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles = int'(link_last - link_first) + 1;
+    link_source = -1;
+    if (link_beats < LINK_DMA_BEATS) begin
+      fail($sformatf("link from the DMA input to lane %0d: %0d of %0d beats taken", lane, link_beats,
+                     LINK_DMA_BEATS));
+      return;
+    end
+    $display("FIGURE link_dma_lane%0d_cycles %0d", lane, cycles);
+    if (cycles != LINK_DMA_BEATS)
+      fail($sformatf("link from the DMA input to lane %0d: %0d beats in %0d cycles, expected one a cycle",
+                     lane, LINK_DMA_BEATS, cycles));
+  endtask
+
+  // The sender loads six sheets with its drain held back, then drains all
+  // 192 beats with dr_valid high in every cycle.
+  task automatic link_from_lane(int sender, int receiver, output int cycles);
+    int waited;
+    cycles = 0;
+    link_connect(sender, receiver);
+    dma_in_start(0, LINK_DMA_BEATS, 0);
+    waited = 0;
+    while (proc_started[sender] < LINK_SHEETS && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (proc_started[sender] < LINK_SHEETS) begin
+      fail($sformatf("link from lane %0d: %0d of %0d sheets loaded", sender, proc_started[sender], LINK_SHEETS));
+      return;
+    end
+    wait_core(20);
+
+    link_count(sender, LINK_DRAIN_BEATS);
+    proc_gap_percent[sender] = 0;
+    waited = 0;
+    while (link_beats < LINK_DRAIN_BEATS && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles = int'(link_last - link_first) + 1;
+    link_source = -1;
+    if (link_beats < LINK_DRAIN_BEATS) begin
+      fail($sformatf("link from lane %0d to lane %0d: %0d of %0d drain beats taken", sender, receiver,
+                     link_beats, LINK_DRAIN_BEATS));
+      cycles = 0;
+      return;
+    end
+    $display("FIGURE link_lane%0d_lane%0d_cycles %0d", sender, receiver, cycles);
+    if (cycles > LINK_DRAIN_CYCLES)
+      fail($sformatf("link from lane %0d to lane %0d: %0d drain beats in %0d cycles, more than %0d",
+                     sender, receiver, LINK_DRAIN_BEATS, cycles, LINK_DRAIN_CYCLES));
+    wait_retired(sender, LINK_SHEETS, 1000, "link");
+  endtask
+
+  task automatic test_link_rate();
+    int far [4];
+    int near;
+    int cycles;
+    watchdog_ns = 60000;
+    compute_source_stream(LINK_HEIGHT, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_height[lane] = LINK_HEIGHT;
+      lane_fill_value[lane] = lane_fill[lane];
+    end
+    start_up(1);
+
+    // DMA input to every lane
+    for (int lane = 0; lane < LANES; lane++)
+      link_from_dma(lane);
+
+    // lane 0 to the far lanes and back, against the next lane
+    far = '{4, 5, 6, 7};
+    link_from_lane(0, 1, near);
+    foreach (far[i]) begin
+      link_from_lane(0, far[i], cycles);
+      if (cycles != near)
+        fail($sformatf("link from lane 0 to lane %0d takes %0d cycles, %0d to lane 1", far[i], cycles, near));
+    end
+    link_from_lane(1, 0, near);
+    foreach (far[i]) begin
+      link_from_lane(far[i], 0, cycles);
+      if (cycles != near)
+        fail($sformatf("link from lane %0d to lane 0 takes %0d cycles, %0d from lane 1", far[i], cycles, near));
+    end
+  endtask
+
+  // DMA PORTS AT A CORE RESET INSIDE A CYCLE
+  // The DMA ports are on core_clk, so a core reset that falls between two
+  // edges leaves dma_in_ready and dma_out_valid as the last edge set them, and
+  // the next edge closes both if it samples the reset low. The loopback output
+  // is held back, so both are high when the reset falls. The bench's own port
+  // checks then judge the ports after that edge, not in the cycle before it.
+  task automatic test_dma_reset_edge();
+    int fall_ps [12];
+    int length_ps [12];
+    int beats;
+    int cycles;
+    int matched;
+    logic [31:0] first;
+    logic in_ready;
+    logic out_valid;
+    bit spans;
+    watchdog_ns = 40000;
+    compute_source_stream(16, 1);
+    start_up(1);
+
+    lanes_idle_config();
+    route_source[8] = DMA;
+    stage_config();
+    apply_config("DMA loopback");
+    wait_fab(80);
+    wait_status(ROUTE_PENDING, 32'h0, 400, "DMA loopback");
+    dma_out_stall = 1;
+    ports_judged_after_edge = 1;
+
+    fall_ps = '{60, 800, 450, 610, 120, 700, 300, 90, 520, 250, 777, 180};
+    length_ps = '{300, 300, 380, 340, 1100, 1364, 1918, 4600, 11000, 36360, 500, 18500};
+    for (int round = 0; round < 12; round++) begin
+      beats = 3 + round % 7;
+      sink_expect(0, beats);
+      dma_in_start(0, beats, 0);
+      cycles = 0;
+      do begin
+        @(negedge core_clk);
+        cycles++;
+      end while (!(dma_in_sent == beats && dma_out_valid === 1'b1 && dma_in_ready === 1'b1) && cycles < 200);
+      if (cycles >= 200) begin
+        fail($sformatf("dma reset edge round %0d: bench found no cycle with both ports open", round));
+        return;
+      end
+
+      // reset between two edges, ports read just after the first and just before the next
+      spans = fall_ps[round] + length_ps[round] > 909;
+      @(posedge core_clk);
+      fork
+        begin
+          #(real'(fall_ps[round]) / 1000.0);
+          core_rst_n = 1'b0;
+          #(real'(length_ps[round]) / 1000.0);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #0.02;
+          in_ready = dma_in_ready;
+          out_valid = dma_out_valid;
+          if (in_ready !== 1'b1 || out_valid !== 1'b1)
+            fail($sformatf("dma reset edge round %0d: bench: ports not both open after the edge", round));
+          #0.859;
+          if (dma_in_ready !== in_ready || dma_out_valid !== out_valid)
+            fail($sformatf("dma reset edge round %0d: core_rst_n fell %0d ps after an edge and dma_in_ready %b, dma_out_valid %b changed to %b, %b before the next edge",
+                           round, fall_ps[round], in_ready, out_valid, dma_in_ready, dma_out_valid));
+          #0.06;
+          if (spans && (dma_in_ready !== 1'b0 || dma_out_valid !== 1'b0))
+            fail($sformatf("dma reset edge round %0d: dma_in_ready %b, dma_out_valid %b after the edge that samples core_rst_n low",
+                           round, dma_in_ready, dma_out_valid));
+        end
+      join
+
+      // the register file sees the reset and sends the loopback route again
+      ahb_poll(IRQ_STATUS, CORE_RESET | APPLY_DONE, CORE_RESET | APPLY_DONE, 400, matched, first);
+      if (matched < 0)
+        fail($sformatf("dma reset edge round %0d: no core reset and automatic send seen in IRQ_STATUS", round));
+      wait_status(CORE_READY | APPLY_BUSY | ROUTE_PENDING, CORE_READY, 400, "DMA loopback after the core reset");
+      ahb_write(IRQ_STATUS, 32'hF);
+      if (spans)
+        $display("dma reset edge round %0d: %0d beats, core_rst_n low from %0d ps after an edge for %0d ps, over the next edge",
+                 round, beats, fall_ps[round], length_ps[round]);
+      else
+        $display("dma reset edge round %0d: %0d beats, core_rst_n low from %0d ps after an edge for %0d ps",
+                 round, beats, fall_ps[round], length_ps[round]);
+    end
+  endtask
+
+  // FABRIC RESET INSIDE AN APPLY
+  // AHB-Lite lets HRESETn fall at any time. A fall inside the setup window of
+  // the register file and the fabric side of the crossing lets each flop take
+  // its reset value or its next value. The bench makes such a split at the
+  // first edge that samples fab_rst_n low, if that edge already resets those
+  // flops: the apply state takes ARM with the request up, while the staged
+  // routes and heights are reset and the enables and fills are kept. The core
+  // must end with the configuration it had or the one that was sent.
+  localparam int SPLIT_LEAD = 5;             // fabric edges from an APPLY put on the bus at a falling edge to SEND
+  localparam logic [2:0] APPLY_ARM = 3'd1;
+  localparam logic [2:0] APPLY_LOAD = 3'd2;
+  localparam logic [2:0] APPLY_SEND = 3'd3;
+
+  typedef struct packed {
+    logic [8:0][3:0]  route;
+    logic [7:0]       enable;
+    logic [7:0][11:0] height;
+    logic [7:0][15:0] fill;
+  } core_config_t;
+
+  core_config_t split_previous;
+  core_config_t split_sent;
+  core_config_t split_defaults;
+  core_config_t split_seen;
+  bit split_watch = 0;
+  int split_count = 0;
+  real core_rise_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  function automatic core_config_t staged_view();
+    core_config_t view;
+    for (int d = 0; d < 9; d++)
+      view.route[d] = 4'(route_source[d]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      view.enable[lane] = lane_enable[lane];
+      view.height[lane] = 12'(lane_height[lane]);
+      view.fill[lane] = lane_fill_value[lane];
+    end
+    return view;
+  endfunction
+
+  function automatic core_config_t applied_view();
+    core_config_t view;
+    view.route = dut.route_request;
+    view.enable = dut.applied_enable;
+    view.height = dut.applied_height;
+    view.fill = dut.applied_fill;
+    return view;
+  endfunction
+
+  function automatic string field_source(logic [191:0] seen, logic [191:0] previous, logic [191:0] sent,
+                                         logic [191:0] defaults);
+    if (seen === previous && seen === sent)
+      return "both";
+    if (seen === previous)
+      return "previous";
+    if (seen === sent)
+      return "sent";
+    if (seen === defaults)
+      return "reset";
+    return "other";
+  endfunction
+
+  function automatic string describe_config(core_config_t seen);
+    return $sformatf("route %s, enable %s, height %s, fill %s",
+                     field_source(192'(seen.route), 192'(split_previous.route), 192'(split_sent.route),
+                                  192'(split_defaults.route)),
+                     field_source(192'(seen.enable), 192'(split_previous.enable), 192'(split_sent.enable),
+                                  192'(split_defaults.enable)),
+                     field_source(192'(seen.height), 192'(split_previous.height), 192'(split_sent.height),
+                                  192'(split_defaults.height)),
+                     field_source(192'(seen.fill), 192'(split_previous.fill), 192'(split_sent.fill),
+                                  192'(split_defaults.fill)));
+  endfunction
+
+  always @(posedge core_clk)
+    if (split_watch) begin
+      core_config_t seen;
+      seen = applied_view();
+      if (seen !== split_seen && seen !== split_previous && seen !== split_sent)
+        fail($sformatf("core applies a configuration that nobody sent: %s", describe_config(seen)));
+      split_seen = seen;
+    end
+
+  // Configuration before the apply, or the one it sends; every field differs.
+  task automatic split_config(bit sent);
+    lanes_idle_config();
+    route_source[sent ? 5 : 2] = DMA;
+    route_source[8] = sent ? 5 : 2;
+    lane_enable[sent ? 5 : 2] = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_height[lane] = sent ? 96 : 48;
+      lane_fill_value[lane] = sent ? ~lane_fill[lane] : lane_fill[lane];
+    end
+  endtask
+
+  // Time from a fabric edge to the next core edge.
+  function automatic real core_phase(real edge_ns);
+    real next;
+    next = core_rise_ns;
+    while (next < edge_ns - 0.0005)
+      next += 0.909;
+    return next - edge_ns;
+  endfunction
+
+  task automatic split_round(int round, real target, int offset_ps, output int outcome);
+    int choice;
+    int waited;
+    real best;
+    real distance;
+    real phase;
+    real send_edge;
+    bit reset_seen;
+    string side;
+    string split;
+    logic [2:0] state;
+    logic [7:0] enable_next;
+    logic [7:0][15:0] fill_next;
+    core_config_t final_view;
+    outcome = 2;
+
+    split_config(0);
+    stage_config();
+    apply_config("split: previous configuration");
+    wait_fab(80);
+    wait_status(ROUTE_PENDING, 32'h0, 400, "split: previous configuration");
+    split_config(1);
+    stage_config();
+
+    // APPLY put on the bus so that SEND begins at the wanted core phase
+    @(negedge fab_clk);
+    choice = 0;
+    best = 1.0;
+    for (int j = 0; j < 4; j++) begin
+      phase = core_phase($realtime + 1.25 + 2.5 * real'(SPLIT_LEAD - 1 + j));
+      distance = phase > target ? phase - target : target - phase;
+      if (0.909 - distance < distance)
+        distance = 0.909 - distance;
+      if (distance < best) begin
+        best = distance;
+        choice = j;
+      end
+    end
+    repeat (choice) @(negedge fab_clk);
+    send_edge = $realtime + 1.25 + 2.5 * real'(SPLIT_LEAD - 1);
+    void'(ahb_push(1, 1, 2'b10, CTRL, 3'd2, 32'h1, OKAY));
+    waited = 0;
+    do begin
+      @(negedge fab_clk);
+      waited++;
+    end while (dut.u_cfg_fab.state_q !== APPLY_LOAD && waited < 12);
+    if (dut.u_cfg_fab.state_q !== APPLY_LOAD || $realtime + 1.25 > send_edge + 0.001
+        || $realtime + 1.25 < send_edge - 0.001) begin
+      fail($sformatf("split round %0d: bench: the apply did not reach LOAD before the planned edge", round));
+      return;
+    end
+    phase = core_phase(send_edge);
+
+    // fall before or after the edge that takes the apply to SEND
+    if (offset_ps > 0) begin
+      #(1.25 - real'(offset_ps) / 1000.0);
+      fab_reset_hold = 1;
+      fab_rst_n = 1'b0;
+      #(real'(offset_ps) / 1000.0 - 0.005);
+    end else begin
+      @(posedge fab_clk);
+      #(real'(-offset_ps) / 1000.0);
+      fab_reset_hold = 1;
+      fab_rst_n = 1'b0;
+      #(2.5 + real'(offset_ps) / 1000.0 - 0.005);
+    end
+
+    // just before the first edge that samples fab_rst_n low
+    reset_seen = dut.u_cfg_fab.fab_rst_n === 1'b0 || dut.u_regs.fab_rst_n === 1'b0;
+    state = dut.u_cfg_fab.state_q;
+    enable_next = dut.u_regs.enable_q;
+    fill_next = dut.u_regs.fill_q;
+    @(posedge fab_clk);
+
+    // The split values are written into the flops, not forced, because a
+    // release in Verilator restores what the flop's own process last wrote.
+    if (reset_seen && state !== APPLY_LOAD && state !== APPLY_SEND)
+      fail($sformatf("split round %0d: bench: apply state %0d at the reset edge, no split to ARM", round, state));
+    else if (reset_seen) begin
+      #0.01;
+      dut.u_cfg_fab.state_q = type(dut.u_cfg_fab.state_q)'(APPLY_ARM);
+      dut.u_cfg_fab.req_q = 1'b1;
+      dut.u_regs.enable_q = enable_next;
+      dut.u_regs.fill_q = fill_next;
+      split_count++;
+    end
+    wait_fab(6);
+    @(negedge fab_clk);
+    fab_reset_hold = 0;
+
+    wait_status(CORE_READY, CORE_READY, 100, "split: after the fabric reset");
+    wait_fab(40);
+    final_view = applied_view();
+    if (final_view === split_previous)
+      outcome = 0;
+    else if (final_view === split_sent)
+      outcome = 1;
+    if (offset_ps > 0)
+      side = "before";
+    else
+      side = "after";
+    if (reset_seen)
+      split = "flops split";
+    else
+      split = "no flop reset at the first edge";
+    $display("split round %0d: fall %0d ps %s the edge to SEND, next core edge %0.3f ns after it, %s, core holds %s",
+             round, offset_ps > 0 ? offset_ps : -offset_ps, side, phase, split, describe_config(final_view));
+  endtask
+
+  task automatic test_fabric_reset_split();
+    real targets [4];
+    int offsets [4];
+    int outcomes [3];
+    int outcome;
+    watchdog_ns = 60000;
+    compute_source_stream(16, 1);
+    start_up(1);
+
+    lanes_idle_config();
+    split_defaults = staged_view();
+    for (int lane = 0; lane < LANES; lane++)
+      split_defaults.height[lane] = 12'd64;
+    split_defaults.fill = '0;
+    split_config(0);
+    split_previous = staged_view();
+    split_config(1);
+    split_sent = staged_view();
+
+    split_config(0);
+    stage_config();
+    apply_config("split: first configuration");
+    split_seen = applied_view();
+    split_watch = 1;
+
+    // The fabric edges fall in four core phases 227 ps apart, so each group
+    // of four rounds takes one of them in each quarter of the core period.
+    targets = '{0.114, 0.341, 0.568, 0.795};
+    offsets = '{30, 150, 400, -30};
+    outcomes = '{0, 0, 0};
+    for (int round = 0; round < 16; round++) begin
+      split_round(round, targets[round % 4], offsets[round / 4], outcome);
+      outcomes[outcome]++;
+    end
+    split_watch = 0;
+    $display("%0d of 16 fabric resets split the flops; the core kept its configuration %0d times, took the one sent %0d times and a mix %0d times",
+             split_count, outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
+  // FABRIC RELEASE DURING A CORE RESET
+  // The fabric reset ends one to five fabric cycles after a core reset began,
+  // so the fabric side may or may not see CORE_READY fall after its own reset.
+  // Either view must hold together: no core reset counted and nothing else, or
+  // the core reset counted with its automatic send. CONFIG_DIFFERS ends low.
+  task automatic release_round(int cycles, real phase, output bit counted);
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    logic [31:0] expected;
+    string view;
+
+    lanes_idle_config();
+    route_source[1] = 0;
+    lane_enable[1] = 1;
+    lane_height[1] = 32;
+    stage_config();
+    apply_config("release: configuration");
+
+    // fabric reset long enough to reach every fabric register
+    @(posedge fab_clk);
+    #0.7;
+    fab_reset_hold = 1;
+    fab_rst_n = 1'b0;
+    wait_fab(5);
+
+    // core reset at the given point of a fabric cycle, fabric release on a later edge
+    #(phase);
+    core_rst_n = 1'b0;
+    if (cycles > 1) begin
+      repeat (cycles - 1) @(posedge fab_clk);
+      #0.01;
+    end
+    fab_reset_hold = 0;
+    @(posedge fab_clk);
+    wait_core(40);
+    #0.1;
+    core_rst_n = 1'b1;
+
+    // settled once CORE_READY is back and any automatic send is over
+    wait_status(CORE_READY | APPLY_BUSY, CORE_READY, 400, "release: core ready");
+    wait_fab(40);
+    wait_status(APPLY_BUSY, 32'h0, 64, "release: settled");
+    ahb_read(STATUS, status);
+    ahb_read(IRQ_STATUS, interrupts);
+    counted = interrupts[2];
+    expected = counted ? CORE_RESET | APPLY_DONE : 32'h0;
+    if ((status & 32'h7) !== CORE_READY || (interrupts & 32'h7) !== expected)
+      fail($sformatf("fabric release %0d cycles after a core reset that fell %0.2f ns into a fabric cycle: STATUS %h, IRQ_STATUS %h",
+                     cycles, phase, status, interrupts));
+    if (counted)
+      view = "counted";
+    else
+      view = "not counted";
+    $display("fabric release %0d cycles after the core reset, fall %0.2f ns into a fabric cycle: STATUS %h, IRQ_STATUS %h, core reset %s",
+             cycles, phase, status, interrupts, view);
+  endtask
+
+  task automatic test_fabric_release_core_reset();
+    real phases [4];
+    int counted_count;
+    bit counted;
+    watchdog_ns = 60000;
+    compute_source_stream(16, 1);
+    start_up(1);
+
+    phases = '{0.15, 0.8, 1.45, 2.1};
+    counted_count = 0;
+    for (int cycles = 1; cycles <= 5; cycles++)
+      foreach (phases[p]) begin
+        release_round(cycles, phases[p], counted);
+        counted_count += counted;
+      end
+    $display("%0d of 20 fabric releases counted the core reset", counted_count);
+  endtask
+
   initial begin
     for (int i = 0; i < AHB_LOG; i++) begin
       ahb_done[i] = 0;
@@ -1849,6 +2451,10 @@ module shg_top_tb;
       "disable_route": test_disable_route();
       "stress":        test_stress();
       "tall":          test_tall();
+      "link_rate":     test_link_rate();
+      "dma_reset_edge": test_dma_reset_edge();
+      "fabric_reset_split": test_fabric_reset_split();
+      "fabric_release_core_reset": test_fabric_release_core_reset();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
