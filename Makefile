@@ -20,7 +20,7 @@ include mk/handoff.mk
 include mk/eco_checks.mk
 
 # CI
-ci: model-test function lane-gpl flow-check early floorplan-check
+ci: model-test function lane-gpl flow-check early floorplan-check fabric-split
 
 # The banks are judged on a copy of their view without power tables, which
 # sign-off names for every run of the lane.

@@ -75,7 +75,8 @@
       "+test=disable_route",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=tall"
+      "+test=tall",
+      "+test=link_rate"
     ]
   },
   "spec": "doc/spec.rst",

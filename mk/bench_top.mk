@@ -6,7 +6,7 @@ BENCH_TOP_FAKERAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 BENCH_TOP_TB := tb/shg_top_tb_pkg.sv tb/shg_top_tb_proc.sv tb/shg_top_tb.sv
 BENCH_TOP_RUNS := test=workload test=latency test=route test=fabric_reset test=core_reset \
   test=dma_reset test=ahb_errors test=disable_route test=stress,seed=1 test=stress,seed=2 test=tall \
-  test=link_rate test=dma_reset_edge test=fabric_reset_split test=fabric_release_core_reset
+  test=link_rate
 BENCH_TOP_VECTORS := $(addprefix tests/cases/top_,chain.hex short.hex pair.hex stress1.hex stress2.hex)
 
 .PHONY: bench-top bench-top-build bench-top-vectors
@@ -32,7 +32,7 @@ bench-top: $(BENCH_TOP_DIR)/Vshg_top_tb $(BENCH_TOP_VECTORS)
 	for run in $(BENCH_TOP_RUNS); do \
 	  arguments=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  start=$$(date +%s.%N); \
-	  ./$(BENCH_TOP_DIR)/Vshg_top_tb $$arguments +period_ns=0.909 > $(BENCH_TOP_DIR)/$$run.log 2>&1; \
+	  $(BENCH_TOP_DIR)/Vshg_top_tb $$arguments +period_ns=0.909 > $(BENCH_TOP_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(echo "$$end - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \

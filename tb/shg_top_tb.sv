@@ -515,7 +515,6 @@ module shg_top_tb;
   int core_since_rise = 1000;                // edges that sampled core_rst_n high since it was last low
   bit core_was_low = 0;
   bit core_started = 0;                      // core_rst_n sampled high at least once
-  bit ports_judged_after_edge = 0;           // DMA ports judged after the first edge of a core reset
 
   function automatic string reset_window();
     if (core_since_rise == 0)
@@ -546,7 +545,9 @@ module shg_top_tb;
 
     if (core_rst_n)
       core_started = 1;
-    first_edge = ports_judged_after_edge && !core_rst_n && core_since_fall == 1;
+    // The DMA ports close just after the first edge that samples a core
+    // reset, so that edge may still move a beat on either port.
+    first_edge = !core_rst_n && core_since_fall == 1;
 
     // Judge nothing in the first two cycles of power-on, because an
     // asynchronous reset flop is only cleared at its first clock edge in a
@@ -1326,10 +1327,15 @@ module shg_top_tb;
     #0.2;
     core_rst_n = 1'b0;
     dma_in_restart = 1;
+
+    // The output port closes just after the first edge that samples the
+    // reset, and a beat taken at that edge is still delivered.
+    @(posedge core_clk);
+    #0.1;
     dma_out_stream = -1;
     dma_out_next_stream = -1;
     dma_out_received = 0;
-    repeat (edges) @(posedge core_clk);
+    repeat (edges - 1) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
 
@@ -2025,7 +2031,6 @@ module shg_top_tb;
     wait_fab(80);
     wait_status(ROUTE_PENDING, 32'h0, 400, "DMA loopback");
     dma_out_stall = 1;
-    ports_judged_after_edge = 1;
 
     fall_ps = '{60, 800, 450, 610, 120, 700, 300, 90, 520, 250, 777, 180};
     length_ps = '{300, 300, 380, 340, 1100, 1364, 1918, 4600, 11000, 36360, 500, 18500};
@@ -2083,261 +2088,6 @@ module shg_top_tb;
         $display("dma reset edge round %0d: %0d beats, core_rst_n low from %0d ps after an edge for %0d ps",
                  round, beats, fall_ps[round], length_ps[round]);
     end
-  endtask
-
-  // FABRIC RESET INSIDE AN APPLY
-  // AHB-Lite lets HRESETn fall at any time. A fall inside the setup window of
-  // the register file and the fabric side of the crossing lets each flop take
-  // its reset value or its next value. The bench makes such a split at the
-  // first edge that samples fab_rst_n low, if that edge already resets those
-  // flops: the apply state takes ARM with the request up, while the staged
-  // routes and heights are reset and the enables and fills are kept. The core
-  // must end with the configuration it had or the one that was sent.
-  localparam int SPLIT_LEAD = 5;             // fabric edges from an APPLY put on the bus at a falling edge to SEND
-  localparam logic [2:0] APPLY_ARM = 3'd1;
-  localparam logic [2:0] APPLY_LOAD = 3'd2;
-  localparam logic [2:0] APPLY_SEND = 3'd3;
-
-  typedef struct packed {
-    logic [8:0][3:0]  route;
-    logic [7:0]       enable;
-    logic [7:0][11:0] height;
-    logic [7:0][15:0] fill;
-  } core_config_t;
-
-  core_config_t split_previous;
-  core_config_t split_sent;
-  core_config_t split_defaults;
-  core_config_t split_seen;
-  bit split_watch = 0;
-  int split_count = 0;
-  real core_rise_ns = 0.0;
-
-  always @(posedge core_clk)
-    core_rise_ns = $realtime;
-
-  function automatic core_config_t staged_view();
-    core_config_t view;
-    for (int d = 0; d < 9; d++)
-      view.route[d] = 4'(route_source[d]);
-    for (int lane = 0; lane < LANES; lane++) begin
-      view.enable[lane] = lane_enable[lane];
-      view.height[lane] = 12'(lane_height[lane]);
-      view.fill[lane] = lane_fill_value[lane];
-    end
-    return view;
-  endfunction
-
-  function automatic core_config_t applied_view();
-    core_config_t view;
-    view.route = dut.route_request;
-    view.enable = dut.applied_enable;
-    view.height = dut.applied_height;
-    view.fill = dut.applied_fill;
-    return view;
-  endfunction
-
-  function automatic string field_source(logic [191:0] seen, logic [191:0] previous, logic [191:0] sent,
-                                         logic [191:0] defaults);
-    if (seen === previous && seen === sent)
-      return "both";
-    if (seen === previous)
-      return "previous";
-    if (seen === sent)
-      return "sent";
-    if (seen === defaults)
-      return "reset";
-    return "other";
-  endfunction
-
-  function automatic string describe_config(core_config_t seen);
-    return $sformatf("route %s, enable %s, height %s, fill %s",
-                     field_source(192'(seen.route), 192'(split_previous.route), 192'(split_sent.route),
-                                  192'(split_defaults.route)),
-                     field_source(192'(seen.enable), 192'(split_previous.enable), 192'(split_sent.enable),
-                                  192'(split_defaults.enable)),
-                     field_source(192'(seen.height), 192'(split_previous.height), 192'(split_sent.height),
-                                  192'(split_defaults.height)),
-                     field_source(192'(seen.fill), 192'(split_previous.fill), 192'(split_sent.fill),
-                                  192'(split_defaults.fill)));
-  endfunction
-
-  always @(posedge core_clk)
-    if (split_watch) begin
-      core_config_t seen;
-      seen = applied_view();
-      if (seen !== split_seen && seen !== split_previous && seen !== split_sent)
-        fail($sformatf("core applies a configuration that nobody sent: %s", describe_config(seen)));
-      split_seen = seen;
-    end
-
-  // Configuration before the apply, or the one it sends; every field differs.
-  task automatic split_config(bit sent);
-    lanes_idle_config();
-    route_source[sent ? 5 : 2] = DMA;
-    route_source[8] = sent ? 5 : 2;
-    lane_enable[sent ? 5 : 2] = 1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_height[lane] = sent ? 96 : 48;
-      lane_fill_value[lane] = sent ? ~lane_fill[lane] : lane_fill[lane];
-    end
-  endtask
-
-  // Time from a fabric edge to the next core edge.
-  function automatic real core_phase(real edge_ns);
-    real next;
-    next = core_rise_ns;
-    while (next < edge_ns - 0.0005)
-      next += 0.909;
-    return next - edge_ns;
-  endfunction
-
-  task automatic split_round(int round, real target, int offset_ps, output int outcome);
-    int choice;
-    int waited;
-    real best;
-    real distance;
-    real phase;
-    real send_edge;
-    bit reset_seen;
-    string side;
-    string split;
-    logic [2:0] state;
-    logic [7:0] enable_next;
-    logic [7:0][15:0] fill_next;
-    core_config_t final_view;
-    outcome = 2;
-
-    split_config(0);
-    stage_config();
-    apply_config("split: previous configuration");
-    wait_fab(80);
-    wait_status(ROUTE_PENDING, 32'h0, 400, "split: previous configuration");
-    split_config(1);
-    stage_config();
-
-    // APPLY put on the bus so that SEND begins at the wanted core phase
-    @(negedge fab_clk);
-    choice = 0;
-    best = 1.0;
-    for (int j = 0; j < 4; j++) begin
-      phase = core_phase($realtime + 1.25 + 2.5 * real'(SPLIT_LEAD - 1 + j));
-      distance = phase > target ? phase - target : target - phase;
-      if (0.909 - distance < distance)
-        distance = 0.909 - distance;
-      if (distance < best) begin
-        best = distance;
-        choice = j;
-      end
-    end
-    repeat (choice) @(negedge fab_clk);
-    send_edge = $realtime + 1.25 + 2.5 * real'(SPLIT_LEAD - 1);
-    void'(ahb_push(1, 1, 2'b10, CTRL, 3'd2, 32'h1, OKAY));
-    waited = 0;
-    do begin
-      @(negedge fab_clk);
-      waited++;
-    end while (dut.u_cfg_fab.state_q !== APPLY_LOAD && waited < 12);
-    if (dut.u_cfg_fab.state_q !== APPLY_LOAD || $realtime + 1.25 > send_edge + 0.001
-        || $realtime + 1.25 < send_edge - 0.001) begin
-      fail($sformatf("split round %0d: bench: the apply did not reach LOAD before the planned edge", round));
-      return;
-    end
-    phase = core_phase(send_edge);
-
-    // fall before or after the edge that takes the apply to SEND
-    if (offset_ps > 0) begin
-      #(1.25 - real'(offset_ps) / 1000.0);
-      fab_reset_hold = 1;
-      fab_rst_n = 1'b0;
-      #(real'(offset_ps) / 1000.0 - 0.005);
-    end else begin
-      @(posedge fab_clk);
-      #(real'(-offset_ps) / 1000.0);
-      fab_reset_hold = 1;
-      fab_rst_n = 1'b0;
-      #(2.5 + real'(offset_ps) / 1000.0 - 0.005);
-    end
-
-    // just before the first edge that samples fab_rst_n low
-    reset_seen = dut.u_cfg_fab.fab_rst_n === 1'b0 || dut.u_regs.fab_rst_n === 1'b0;
-    state = dut.u_cfg_fab.state_q;
-    enable_next = dut.u_regs.enable_q;
-    fill_next = dut.u_regs.fill_q;
-    @(posedge fab_clk);
-
-    // The split values are written into the flops, not forced, because a
-    // release in Verilator restores what the flop's own process last wrote.
-    if (reset_seen && state !== APPLY_LOAD && state !== APPLY_SEND)
-      fail($sformatf("split round %0d: bench: apply state %0d at the reset edge, no split to ARM", round, state));
-    else if (reset_seen) begin
-      #0.01;
-      dut.u_cfg_fab.state_q = type(dut.u_cfg_fab.state_q)'(APPLY_ARM);
-      dut.u_cfg_fab.req_q = 1'b1;
-      dut.u_regs.enable_q = enable_next;
-      dut.u_regs.fill_q = fill_next;
-      split_count++;
-    end
-    wait_fab(6);
-    @(negedge fab_clk);
-    fab_reset_hold = 0;
-
-    wait_status(CORE_READY, CORE_READY, 100, "split: after the fabric reset");
-    wait_fab(40);
-    final_view = applied_view();
-    if (final_view === split_previous)
-      outcome = 0;
-    else if (final_view === split_sent)
-      outcome = 1;
-    if (offset_ps > 0)
-      side = "before";
-    else
-      side = "after";
-    if (reset_seen)
-      split = "flops split";
-    else
-      split = "no flop reset at the first edge";
-    $display("split round %0d: fall %0d ps %s the edge to SEND, next core edge %0.3f ns after it, %s, core holds %s",
-             round, offset_ps > 0 ? offset_ps : -offset_ps, side, phase, split, describe_config(final_view));
-  endtask
-
-  task automatic test_fabric_reset_split();
-    real targets [4];
-    int offsets [4];
-    int outcomes [3];
-    int outcome;
-    watchdog_ns = 60000;
-    compute_source_stream(16, 1);
-    start_up(1);
-
-    lanes_idle_config();
-    split_defaults = staged_view();
-    for (int lane = 0; lane < LANES; lane++)
-      split_defaults.height[lane] = 12'd64;
-    split_defaults.fill = '0;
-    split_config(0);
-    split_previous = staged_view();
-    split_config(1);
-    split_sent = staged_view();
-
-    split_config(0);
-    stage_config();
-    apply_config("split: first configuration");
-    split_seen = applied_view();
-    split_watch = 1;
-
-    // The fabric edges fall in four core phases 227 ps apart, so each group
-    // of four rounds takes one of them in each quarter of the core period.
-    targets = '{0.114, 0.341, 0.568, 0.795};
-    offsets = '{30, 150, 400, -30};
-    outcomes = '{0, 0, 0};
-    for (int round = 0; round < 16; round++) begin
-      split_round(round, targets[round % 4], offsets[round / 4], outcome);
-      outcomes[outcome]++;
-    end
-    split_watch = 0;
-    $display("%0d of 16 fabric resets split the flops; the core kept its configuration %0d times, took the one sent %0d times and a mix %0d times",
-             split_count, outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // FABRIC RELEASE DURING A CORE RESET
@@ -2444,17 +2194,20 @@ module shg_top_tb;
       "workload":      test_workload();
       "latency":       test_latency();
       "route":         test_route();
-      "fabric_reset":  test_fabric_reset();
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_fabric_release_core_reset();
+      end
       "core_reset":    test_core_reset();
-      "dma_reset":     test_dma_reset();
+      "dma_reset": begin
+        test_dma_reset();
+        test_dma_reset_edge();
+      end
       "ahb_errors":    test_ahb_errors();
       "disable_route": test_disable_route();
       "stress":        test_stress();
       "tall":          test_tall();
       "link_rate":     test_link_rate();
-      "dma_reset_edge": test_dma_reset_edge();
-      "fabric_reset_split": test_fabric_reset_split();
-      "fabric_release_core_reset": test_fabric_release_core_reset();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
