@@ -45,7 +45,7 @@ First review
    * - DR-6
      - The register file's own reset synchronizer releases one cycle late, and an AHB slave cannot stall an address phase, so a write in the first cycle after reset is lost.
      - high
-     - The register file uses the bus reset ``fab_rst_n`` directly.
+     - The register file leaves reset as soon as ``fab_rst_n`` rises. Its fall passes a two-flop synchronizer, so that all registers enter reset at one edge (changed with DR-42).
      - top ``fabric_reset`` (write and read in the first cycle after reset)
    * - DR-7
      - The SRAM Liberty already carries about 3 mW of clock energy, so adding 3 mW gives 6.1 mW each and the top alone drops 3 to 4% with one feed point a bump.
@@ -223,3 +223,69 @@ After the first full pass at both levels, the reports, scripts and run records o
      - high
      - Found on reading the script again for the repair on the global routes. The bypass is now one script (``hold_trim.tcl``) for both stages; it reads the endpoint line, stops on a report with neither an endpoint line nor ``No paths found``, and takes slack in ps. On a copy of the lane's global routes with a wide margin the old check bypassed 581 buffers and took hold to -38.8 ps, the new one 154 with hold unchanged. Run 48's bypass (31 of 65 buffers on run 36) ran with the old check, so its per-buffer hold test did nothing there; hold read on the copy after that bypass happened to be unchanged, and nothing of run 48 was kept.
      - development run on the lane's global routes; run 64 (``runs/top_clock_split.rst``)
+
+Review of the credit loop and reset repair
+------------------------------------------
+
+The crossbar's credit loop was longer than its 16 credits on links over two or three lane pairs (17 to 19 cycles), the DMA ports followed the core reset between clock edges, a fall of ``fab_rst_n`` inside a setup window could split the fabric side's state, and ``CONFIG_DIFFERS`` took a different view of the core than ``CORE_RESET`` at the end of a fabric reset. The repair takes three registers out of the credit loop at the top, gates the DMA ports with registered samples only, synchronizes the fall of ``fab_rst_n`` and makes the two flags sample the same level. The changed plan was reviewed by hand from the requirements alone, with the cases below. Where a row rests on a part of the design that the changed plan left out, the fix column says so and nothing was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-34
+     - A 300 ps core reset between two edges might keep ``CORE_READY`` low for only two core cycles, which a 2.5 ns fabric clock can miss.
+     - none
+     - Not a fault. After a reset the core keeps its ready level low for at least 16 cycles and until the fabric side has seen it low (section "Register file and configuration crossing").
+     - top ``core_reset`` and ``dma_reset`` runs (one-edge and longer resets); a pulse between edges is not run
+   * - DR-35
+     - The credit path from one lane's credit register through the strip's select into another lane's write-back register crosses two lane boundaries in one cycle, and the lanes' 50% budgets on both pins leave no time to the top.
+     - medium
+     - Open. The real path is about 400 ps at SS, and the top's timing with the lanes' own views and flat timing judge it. A budget split of the credit pins would change the lane's constraints and was not made.
+     - top sign-off ``slack`` and ``make flat-timing`` on the new layout, not run yet
+   * - DR-36
+     - After a core reset the DMA input would hold credits with no route and accept beats that the slice drops.
+     - none
+     - Not a fault. ``dma_in_ready`` is low while the DMA input's route names no destination, and a disabled lane drops stored and arriving beats and returns their credits (Interface).
+     - top ``core_reset`` and ``route`` runs
+   * - DR-37
+     - A route change could pend for ever behind a disabled lane that holds beats, or behind a DMA that keeps streaming.
+     - none
+     - Not a fault. A disabled lane drops its stored beats and returns their credits, and ``dma_in_ready`` is low while a pending change touches the DMA input (Interface).
+     - top ``route`` and ``disable_route`` runs
+   * - DR-38
+     - An apply or a status read while the core stays in reset would hold ``ahb_hreadyout`` low for the length of the reset.
+     - none
+     - Not a fault. The slave has no wait states and answers an apply to a core in reset with ERROR (Interface, "AHB-Lite slave").
+     - top ``ahb_errors`` run
+   * - DR-39
+     - A link runs at one beat per cycle only while its destination lane issues no reads, since a read wins until 8 beats are stored. At three hops during a sheet load a lane link carries about 0.67 beat per cycle, 49 beats per 64 cycles overall against the 32 that a lane needs. At three hops the loop uses all 16 credits, so one cycle more anywhere costs a sixteenth of the rate. The stated latency to the destination was one cycle short for the DMA output.
+     - low
+     - The specification states the loop and that a waiting segment write slows the link with its destination. The Interface gives 4 cycles to a lane's ``xin`` port and one more to ``dma_out_valid``.
+     - top ``link_rate`` run (no reads) and ``workload`` (``sheet_cycles``)
+   * - DR-40
+     - The DMA port statement was inexact. A fall inside an edge's setup window closes the ports one edge later, a pulse low at no edge still closes them, and an output beat taken at the closing edge is delivered. The first history register samples an asynchronous level and acts as a synchronizer stage, and it is neither named nor constrained as one.
+     - low
+     - The Interface gives both edges, a reset of any length and the outcome in each direction. The history register is left as it was, as before this repair, and is listed here.
+     - top ``dma_reset`` run (its rounds with resets inside a cycle)
+   * - DR-41
+     - Two history registers cover the gap only while the DMA's strip reset is at most four registers behind the synchronizer.
+     - none
+     - The reset tree has three stages to every site (section "Resets").
+     - top ``dma_reset`` run
+   * - DR-42
+     - The register file runs normally for two or three edges after ``fab_rst_n`` falls, so a transfer that ends then completes, and an ERROR response then keeps ``ahb_hreadyout`` low for up to a cycle into the bus reset. A new fall within two edges of a rise passes the synchronizer at once and can split the state as before. A pulse over two edges or fewer resets nothing.
+     - low
+     - The Interface and the integration notes require ``fab_rst_n`` low over at least four rising edges and high over at least two after a rise. A transfer in the first edges of the reset is left as it is, since a master in reset drives no transfer.
+     - top ``fabric_reset`` run and ``make fabric-split``; pulses shorter than the contract are not run
+   * - DR-43
+     - A core reset that starts and ends inside a fabric reset would set ``CONFIG_DIFFERS`` with both sides at their defaults.
+     - none
+     - Not a fault. The core does not raise its ready level until the fabric side shows that it saw the reset, which it does not during its own reset, so ``CORE_READY`` is low at the last edge of the fabric reset.
+     - top ``fabric_reset`` run (its releases during a core reset)
+

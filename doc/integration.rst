@@ -85,7 +85,7 @@ The lane's 50% leaves the top about 5% of the period for its port buffer and wir
 Reset and configuration
 -----------------------
 
-``core_rst_n`` is asserted asynchronously and released through the top's two-flop synchronizer. ``fab_rst_n`` is the bus reset and must be released synchronously to ``fab_clk``, because the register file takes an address phase in the first cycle after it. Either reset may be applied alone. A fabric reset leaves the core running on its applied configuration, and a core reset returns the core to its defaults (lanes disabled, no routes).
+``core_rst_n`` is asserted asynchronously and released through the top's two-flop synchronizer. ``fab_rst_n`` is the bus reset. It may be asserted at any time, must stay low over at least four rising edges of ``fab_clk``, must stay high over at least two after it rises, and must be released synchronously to ``fab_clk``, because the register file takes an address phase in the first cycle after it. Either reset may be applied alone. A fabric reset leaves the core running on its applied configuration, and a core reset returns the core to its defaults (lanes disabled, no routes).
 
 We expect software to bring the block up as follows:
 

@@ -163,8 +163,8 @@ port               dir   width  description
 ``core_clk``       in    1      core clock, 1.1 GHz
 ``fab_clk``        in    1      fabric clock, 400 MHz, asynchronous to ``core_clk``
 ``core_rst_n``     in    1      core reset, active low, asynchronous assertion
-``fab_rst_n``      in    1      fabric (bus) reset, active low, released synchronously to
-                                ``fab_clk``
+``fab_rst_n``      in    1      fabric (bus) reset, active low, asserted at any time and
+                                released synchronously to ``fab_clk``
 ``scan_en``        in    1      scan shift enable
 ``test_mode``      in    1      holds every synchronized reset inactive in scan shift
 ``scan_in``        in    37     chain inputs: ``[4i+3:4i]`` lane ``i``, ``[35:32]`` top core
@@ -266,13 +266,13 @@ Resets
 
 Both resets together return the whole block to the reset values above.
 
-A fabric reset alone (``fab_rst_n`` low) returns the register file to its reset values. The core keeps running on the configuration it has applied, and DMA and processor traffic go on. After the reset, ``STATUS.CONFIG_DIFFERS`` is high until the next apply completes if the core was ready when the fabric reset ended, because the staged registers no longer show what the core runs. ``LANE_STATUS`` and ``ROUTE_PENDING`` read 0 until the first status refresh, within 64 ``fab_clk`` cycles. An apply that was in flight when the fabric reset came either completes in the core with the configuration that was sent, or has no effect.
+A fabric reset alone (``fab_rst_n`` low) returns the register file to its reset values. ``fab_rst_n`` must be low over at least four rising edges of ``fab_clk``, and once it has risen it must stay high over at least two before it falls again. The register file and the fabric side enter reset together at the third edge that samples it low (the fourth if it falls inside the setup window of the first), and leave it as soon as it rises. The core keeps running on the configuration it has applied, and DMA and processor traffic go on. After the reset, ``STATUS.CONFIG_DIFFERS`` is high until the next apply completes if ``CORE_READY`` was high at the last ``fab_clk`` edge of the fabric reset, because the staged registers no longer show what the core runs. A fall of ``CORE_READY`` after that edge is a core reset as below, and the ``APPLY_DONE`` of its automatic send clears ``CONFIG_DIFFERS``. ``LANE_STATUS`` and ``ROUTE_PENDING`` read 0 until the first status refresh, within 64 ``fab_clk`` cycles. An apply that was in flight when the fabric reset came either completes in the core with the configuration that was sent, or has no effect.
 
 A core reset alone (``core_rst_n`` low) returns the core to its defaults: all lanes disabled and idle, no routes, every buffer empty, every source with 16 credits, and ``dma_in_ready``, ``ld_req_ready`` and ``dr_ready`` low. ``STATUS.CORE_READY`` falls within 8 ``fab_clk`` cycles of the start of a core reset of any length, while ``core_clk`` runs, and ``IRQ_STATUS.CORE_RESET`` is set. The register file then clears every staged ``ENABLE`` and abandons an apply in flight. When the core has left reset and has seen the fabric side acknowledge the reset, ``CORE_READY`` rises, and the register file sends its staged configuration again by itself (with every lane disabled, whatever ``ENABLE`` is staged by then), which sets ``APPLY_BUSY`` and later ``APPLY_DONE``. A configuration sent before the core reset is never applied after it. An apply written in the few ``fab_clk`` cycles before ``CORE_READY`` falls can still get OKAY, and is then abandoned like any apply in flight. Software re-enables the lanes with another apply.
 
-The processor and DMA ports of the core see the core reset through the top's synchronizer and pipeline. ``dma_in_ready`` and ``dma_out_valid`` fall in the cycle in which ``core_rst_n`` is first sampled low, and a beat in the DMA output buffer is lost. They stay low until the DMA's own part of the strip has been reset and released, so a reset that spans a single clock edge neither shows a beat from before it nor takes a beat that it then loses. Each lane enters reset within 4 ``core_clk`` cycles of ``core_rst_n`` falling and leaves it within 8 cycles of ``core_rst_n`` rising. A beat or request taken before a lane enters reset is lost. The first cycle in which the lane's ``ld_req_ready`` or ``dr_ready`` can be high is its first cycle out of reset.
+The processor and DMA ports of the core see the core reset through the top's synchronizer and pipeline. ``dma_in_ready`` and ``dma_out_valid`` keep their values until the first rising edge of ``core_clk`` after ``core_rst_n`` falls (the second, if the fall is inside the first one's setup window), and fall just after it, for a reset of any length. An input beat taken at that edge is lost with the reset, and an output beat taken at that edge is delivered. The beats still in the DMA output buffer are lost. They stay low until the DMA's own part of the strip has been reset and released, so a reset that spans a single clock edge neither shows a beat from before it nor takes a beat that it then loses. Each lane enters reset within 4 ``core_clk`` cycles of ``core_rst_n`` falling and leaves it within 8 cycles of ``core_rst_n`` rising. A beat or request taken before a lane enters reset is lost. The first cycle in which the lane's ``ld_req_ready`` or ``dr_ready`` can be high is its first cycle out of reset.
 
 Crossbar
 ^^^^^^^^
 
-Each destination takes one source and each source feeds at most one destination. A source's beats reach its destination in order, with the latency of the top's strip pipeline (at most 6 ``core_clk`` cycles). Credits return by the same path. Lanes and the DMA share nothing else, so beats on different routes never wait for each other.
+Each destination takes one source and each source feeds at most one destination. A source's beats reach its destination in order, with the latency of the top's strip pipeline (at most 4 ``core_clk`` cycles from a source's port to its destination lane's ``xin`` port, one more to ``dma_out_valid``). Credits return by the same path. Lanes and the DMA share nothing else, so beats on different routes never wait for each other.

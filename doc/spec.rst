@@ -82,7 +82,7 @@ Top
 Register file and configuration crossing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``shg_ahb_regs`` is the AHB-Lite slave on ``fab_clk``. It is reset by ``fab_rst_n`` directly, since that is the bus reset and is released synchronously by the system, so it can take an address phase in the first cycle after reset (DR-6). It has no wait states: a transfer that cannot be served, such as an apply while the core is in reset, gets the ERROR response, so the bus is never held by a core in reset.
+``shg_ahb_regs`` is the AHB-Lite slave on ``fab_clk``. The bus reset ``fab_rst_n`` may fall at any time but is released synchronously by the system. Its fall reaches the register file and the fabric side of the crossings through a two-flop synchronizer, so all their registers enter reset at one edge and never hold a mix of reset and next values. Its rise acts at once, so the slave can take an address phase in the first cycle after reset (DR-6). It has no wait states: a transfer that cannot be served, such as an apply while the core is in reset, gets the ERROR response, so the bus is never held by a core in reset.
 
 ``shg_cfg_cdc`` carries the configuration to ``core_clk`` by a four-phase request and acknowledge through two-flop synchronizers. The held copy has no reset and changes only while the request and the synchronized acknowledge are both low, and the core side captures it when its synchronized request rises, so a capture never sees bits changing (DR-5). Status returns the same way.
 
@@ -91,14 +91,14 @@ After a core reset the core side keeps its ready level low until the fabric side
 Crossbar and DMA
 ^^^^^^^^^^^^^^^^
 
-``shg_xbar`` connects nine sources (eight write-back outputs and the DMA input) to nine destinations (eight line buffers and the DMA output), 128 bits and ``last``. Each destination selects one source. Each source is registered in its slice above its lane and broadcast east and west along the top strip, with a register every two lanes (about 210 um). Credits come back through the same kind of pipeline. The longest route, from the DMA at the west end to lane 7, has five stages each way, and the credit round trip stays within 14 cycles, inside the 16 credits, so a link runs at one beat per cycle.
+``shg_xbar`` connects nine sources (eight write-back outputs and the DMA input) to nine destinations (eight line buffers and the DMA output), 128 bits and ``last``. Each destination selects one source. Each source is registered in its slice above its lane and broadcast east and west along the top strip, with a register every two lanes (about 210 um). The destination's select feeds the line buffer's input register, or the DMA's output buffer, without a register of its own. Credits come back through the same kind of pipeline, and a credit passes the slices without a register. The longest route, from the DMA at the west end to lane 7, has four stages each way. The credit loop is at most 16 cycles (see "Credits"), so a link runs at one beat per cycle.
 
 A routing change is applied only once every source that it touches holds all its credits and every destination that it touches has an empty buffer (DR-4). An apply that names a source twice, or a source that does not exist, is refused in the fabric domain before anything is sent.
 
 Resets
 ^^^^^^
 
-The core reset enters through a synchronizer with asynchronous assertion and synchronous release, the only asynchronous flops in the design, and reaches the lanes and the strip through registers. All other resets are synchronous, because the scan flop ``SDFHx1`` has no reset pin. Only control state is reset. Data registers (crossbar stages, FIFOs, the align buffer and pixel pipelines) have none. ``test_mode`` holds every synchronized reset inactive in scan shift.
+The core reset enters through a synchronizer with asynchronous assertion and synchronous release, the only asynchronous flops in the design, and reaches the lanes and the strip through registers. The DMA's port gate samples the synchronizer's output, so its ports close at a clock edge like every other register. The fabric reset's fall passes a two-flop synchronizer and its rise does not (see "Register file and configuration crossing"). All other resets are synchronous, because the scan flop ``SDFHx1`` has no reset pin. Only control state is reset. Data registers (crossbar stages, FIFOs, the align buffer and pixel pipelines) have none. ``test_mode`` holds every synchronized reset inactive in scan shift.
 
 Clocking
 --------
@@ -165,7 +165,49 @@ The writer runs about two bands ahead of the sheets. The write of tile ``(b+4, k
 Credits
 ^^^^^^^
 
-A link needs credits for its round trip: the beat's trip through the strip pipeline (up to 6 cycles), the write of its segment (up to 2 cycles after the second beat, more while reads have priority), and the credit's trip back (up to 6 cycles). That is 14 cycles, inside the 16 credits of each source.
+A link runs at one beat per cycle when its credit loop, from the cycle in which a source spends a credit to the first cycle in which it can spend it again, is at most 16 cycles. These registers make up the loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane source
+     - DMA source
+   * - write-back output register
+     - 1
+     - 
+   * - launch register in the source's slice
+     - 1
+     - 1
+   * - pair hops toward the destination (0 to 3)
+     - 3
+     - 3
+   * - line buffer input register
+     - 1
+     - 1
+   * - second beat of the segment
+     - 1
+     - 1
+   * - stored count, write request with its grant, count after the grant
+     - 3
+     - 3
+   * - line buffer credit register
+     - 1
+     - 1
+   * - pair hops back (0 to 3)
+     - 3
+     - 3
+   * - write-back credit input register
+     - 1
+     - 
+   * - credit counter
+     - 1
+     - 1
+   * - loop over three pair hops each way
+     - 16
+     - 14
+
+The loop is ``10 + 2h`` cycles from a lane and ``8 + 2h`` from the DMA, over ``h`` pair hops each way, so the longest links (lanes 0 and 1 with lanes 6 and 7) use all 16 credits. A segment write that waits for a read or for room adds to the loop, and the link then slows with its destination. The DMA output buffer returns its credits from a register of its own, so a link into it is shorter.
 
 Size
 ^^^^
@@ -261,11 +303,12 @@ Verification
 * Two Murphi models of the line-buffer protocol (``murphi/``, run by ``make model``): the messages between write-back, crossbar credits, the consumer's writer and scoreboard, and the scoreboard pipeline cycle by cycle.
 * A lane bench and a top bench written from ``interface.rst``. Each has a sustained workload that prints ``sheet_cycles`` and a run without bank contention that prints ``load_latency``, and runs for each reset alone in mid-traffic and for the review findings.
 * Own scripts for what ``signoff`` does not measure: scan shift through every chain, a four-state reset simulation, flat timing, utilization, SLVT share, channel width, outline ratio, pin order and sides.
+* A bench of its own for a fabric reset that falls inside an apply (``make fabric-split``). It writes the mix of reset and next values that a fall inside a setup window can leave into the fabric side's registers, wherever their reset is already low at that edge, and checks that the core takes only the configuration it had or the one that was sent. It reaches inside the design, so it is not part of the top bench.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9c19ad8, the last commit that changed ``rtl/``. Both levels were synthesized, routed and judged by ``signoff`` from that RTL. From this point an RTL change needs a reason from a report, a review finding or a failing test, and its commit says which. Coverage of lines and branches (at least 90%) runs in CI at both levels.
+The RTL was frozen at commit 9c19ad8, and both levels were synthesized, routed and judged by ``signoff`` from that RTL. From this point an RTL change needs a reason from a report, a review finding or a failing test, and its commit says which. Coverage of lines and branches (at least 90%) runs in CI at both levels.
 
 Changes since the freeze:
 
@@ -281,6 +324,18 @@ Changes since the freeze:
    * - ``shg_dma.sv``
      - ``dma_in_ready`` and ``dma_out_valid`` stay low until the DMA's strip reset has been applied and released after every low sample of the core reset synchronizer, which two registers of history in the DMA track
      - a probe found that a core reset over a single clock edge let ``dma_out_valid`` deliver a beat from before the reset and let ``dma_in_ready`` take a beat that was then lost, and the top bench now tests it (run ``dma_reset``)
+   * - ``shg_xbar_slice.sv``, ``shg_dma.sv``
+     - the destination's select and the credit paths pass the slice without registers, and the DMA output buffer returns its credit from a register of its own
+     - links over two or three pair hops ran below one beat per cycle, because their credit loop (17 to 19 cycles) was longer than the 16 credits (top bench run ``link_rate``)
+   * - ``shg_dma.sv``
+     - the ports close at the first edge that samples the core reset synchronizer low, and no longer follow its asynchronous clear between edges
+     - ``dma_in_ready`` and ``dma_out_valid`` fell between ``core_clk`` edges when ``core_rst_n`` fell (top bench run ``dma_reset``)
+   * - ``shg_top.sv``, ``shg_cfg_fab.sv``
+     - the fall of ``fab_rst_n`` reaches the register file and the fabric side through a two-flop synchronizer, and the held copy never loads during a fabric reset
+     - a fall of ``fab_rst_n`` inside a setup window could leave a mix of reset and next values that the core then captured (``make fabric-split``)
+   * - ``shg_cfg_fab.sv``
+     - the previous-ready flag samples the core's ready level during a fabric reset, as the differs flag does
+     - a fabric reset that ended about three cycles into a core reset left ``CONFIG_DIFFERS`` set with no ``CORE_RESET`` and no automatic send (top bench run ``fabric_reset``)
 
 Kit update
 ----------

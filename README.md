@@ -72,6 +72,7 @@ The test command is `.ci/run`, which runs `make ci`:
 - `signoff run --early` on the placed lane, and on the synthesized top with the placed lane's views;
 - the floorplan and scan check of the placed lane (`floorplan-check`);
 - the reference model's own test and its vectors.
+- the bench of a fabric reset that falls inside an apply (`fabric-split`), which reaches inside the design and so is not part of the top bench.
 
 `make signoff` builds every level from a clean checkout to GDS, the kit ECO of each level included, runs `signoff` on the four configurations (frozen and ECO'd, lane and top) and then the project's own checks, and fails if any of them fails. It takes hours and runs outside CI. Its steps also run alone:
 
@@ -92,6 +93,7 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make lane-targets`, `top-targets` | outline, pins, layers, utilization, SLVT share and chains on the routed databases (`targets-fault`) |
 | `make scan-shift-lane`, `scan-shift-top` | scan shift simulation through every chain of the routed netlists (`scan-shift-lane-fault`) |
 | `make reset-xcheck` | four-state simulation in Icarus: no control output unknown after reset (`reset-xcheck-fault`) |
+| `make fabric-split` | a fabric reset inside an apply, with the mix of reset and next values that a fall inside a setup window leaves written into the fabric side wherever its reset has already acted; the core must take only the configuration it had or the one that was sent (`fabric-split-fault`, on a copy of the RTL without the synchronized fall) |
 | `make model` | the Murphi protocol models (rumur, about five minutes) |
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog 13, Python 3 with NumPy, and rumur (Debian package) for `make model`. `build/` holds every result and is not committed.
