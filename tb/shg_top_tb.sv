@@ -435,8 +435,11 @@ module shg_top_tb;
     ahb_wait(id);
   endtask
 
-  // Send the staged configuration and wait for the core to take it.
-  task automatic apply_config(string what);
+  // Send the staged configuration and wait for the core to take it. A lane
+  // named in late_fill_lane gets a new LANE_FILL in the transfer right behind
+  // the apply, which goes out only with the next apply, so the lane must
+  // still load the fill that was staged at the apply.
+  task automatic apply_config(string what, int late_fill_lane = -1);
     int apply;
     int matched;
     int cycles;
@@ -444,6 +447,9 @@ module shg_top_tb;
     ahb_write(IRQ_STATUS, APPLY_DONE | APPLY_ERROR);
     @(negedge fab_clk);
     apply = ahb_push(1, 1, 2'b10, CTRL, 3'd2, 32'h1, OKAY);
+    if (late_fill_lane >= 0)
+      void'(ahb_push(1, 1, 2'b10, lane_fill_address(late_fill_lane), 3'd2,
+                     {16'h0, ~lane_fill_value[late_fill_lane]}, OKAY));
     ahb_wait(apply);
     ahb_poll(STATUS, APPLY_BUSY, 32'h0, 64, matched, first);
     if (matched < 0) begin
@@ -505,6 +511,7 @@ module shg_top_tb;
   int dma_out_all = 0;                       // beats taken since the last sink_expect
   int dma_out_ready_percent = 100;
   bit dma_out_stall = 0;
+  int dma_out_pass = 0;                      // beats let through while stalled
   int dma_out_errors = 0;
   bit out_pending = 0;
   bit sink_abandon = 0;
@@ -626,11 +633,13 @@ module shg_top_tb;
       end
       dma_out_received++;
       dma_out_all++;
+      if (dma_out_stall && dma_out_pass > 0)
+        dma_out_pass--;
     end
     out_pending = dma_out_valid === 1'b1 && !dma_out_ready;
     out_data = dma_out_data;
     out_last = dma_out_last;
-    dma_out_ready <= core_started && !dma_out_stall && $urandom_range(99) < dma_out_ready_percent;
+    dma_out_ready <= core_started && (!dma_out_stall || dma_out_pass > 0) && $urandom_range(99) < dma_out_ready_percent;
   end
 
   task automatic dma_in_start(int stream, int total, int gap_percent);
@@ -1139,7 +1148,7 @@ module shg_top_tb;
       lane_enable[order[k]] = 1;
     end
     stage_config();
-    apply_config("job start");
+    apply_config("job start", order[0]);
     sink_expect(chain[8], stream_length);
     dma_in_start(chain[0], stream_length, 0);
   endtask
@@ -2004,6 +2013,91 @@ module shg_top_tb;
     end
   endtask
 
+  // WRITE-BACK ACROSS A CORE RESET
+  // Lane 1 runs alone into a stalled DMA output until its write-back holds
+  // drain beats back for want of credits. Single output beats then free one
+  // credit each, an odd number of them, so the held beats move on an odd
+  // number of times before a core reset. The same stall after the reset must
+  // give the beats in order. The job before the reset is checked as well,
+  // because either of the two resets may be the one that counts.
+  localparam int WRITEBACK_PASSES = 19;
+
+  task automatic writeback_stall(string what);
+    int cycles;
+    int quiet;
+    proc_restart_lane(1, 1);
+    proc_gap_percent[1] = 0;
+    proc_may_take[1] = 1;
+    lane_enable[1] = 1;
+    dma_out_stall = 1;
+    stage_config();
+    apply_config(what);
+    sink_expect(find_stream(1, 1), stream_length);
+    link_count(1, stream_length);
+    dma_in_start(1, stream_length, 0);
+
+    // the drain port stops once the credits are spent
+    cycles = 0;
+    quiet = 0;
+    while ((link_beats < 16 || quiet < 100) && cycles < 4000) begin
+      @(posedge core_clk);
+      if (sp_dr_valid[1] && sp_dr_ready[1] === 1'b1)
+        quiet = 0;
+      else
+        quiet++;
+      cycles++;
+    end
+    link_source = -1;
+    if (link_beats < 16 || quiet < 100)
+      fail($sformatf("%s: lane 1 took %0d drain beats and did not stop", what, link_beats));
+    else
+      $display("%s: lane 1 took %0d drain beats before its drain port stopped", what, link_beats);
+  endtask
+
+  task automatic test_writeback_reset();
+    int cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_enable[lane] = 0;
+      proc_may_take[lane] = 0;
+    end
+    stage_config();
+    apply_config("write-back: every lane off");
+    for (int lane = 0; lane < LANES; lane++)
+      wait_idle(lane, "write-back: every lane off");
+    routes_clear();
+    route_source[1] = DMA;
+    route_source[8] = 1;
+    stage_config();
+    apply_config("write-back: routing");
+    wait_fab(80);
+    wait_status(ROUTE_PENDING, 32'h0, 400, "write-back: routing");
+    core_reset_round(11, 0, 0);
+
+    // stalled job, then single beats
+    writeback_stall("write-back before the reset");
+    for (int pass = 0; pass < WRITEBACK_PASSES; pass++) begin
+      @(negedge core_clk);
+      dma_out_pass = 1;
+      cycles = 0;
+      while (dma_out_pass > 0 && cycles < 400) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      wait_core(40);
+    end
+    if (dma_out_all != WRITEBACK_PASSES)
+      fail($sformatf("write-back: %0d single output beats, expected %0d", dma_out_all, WRITEBACK_PASSES));
+    dma_out_pass = 0;
+    core_reset_round(12, 0, 0);
+
+    // stalled job after the reset, then the whole image
+    writeback_stall("write-back after the reset");
+    @(negedge core_clk);
+    dma_out_stall = 0;
+    wait_output(stream_length, 4000, "write-back after the reset");
+    wait_retired(1, sheets_per_image, 1000, "write-back after the reset");
+  endtask
+
   // DMA PORTS AT A CORE RESET INSIDE A CYCLE
   // The DMA ports are on core_clk, so a core reset that falls between two
   // edges leaves dma_in_ready and dma_out_valid as the last edge set them, and
@@ -2198,7 +2292,10 @@ module shg_top_tb;
         test_fabric_reset();
         test_fabric_release_core_reset();
       end
-      "core_reset":    test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_writeback_reset();
+      end
       "dma_reset": begin
         test_dma_reset();
         test_dma_reset_edge();
