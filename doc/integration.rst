@@ -41,7 +41,7 @@ north       ``core_rst_n``, ``core_clk``, ``scan_en``, ``test_mode``    4       
 north       ``sts_*``, ``xout_credit``, ``xout_*``, ``scan_out``        155     49.4 to 76.3
 ==========  ==========================================================  ======  ==============
 
-The counts and positions are from ``make handoff-lane`` of 2026-12-23 on run 23's lane and ``make handoff-top`` of 2026-12-24 on run 73's top; the ECO keeps every pin where it was.
+The counts and positions are from ``make handoff-lane`` of 2026-12-23 on run 23's lane and ``make handoff-top`` of 2026-12-24 on run 73's top; the ECO keeps every pin where it was. That top was built from the RTL before commit ac8ce0e. The repair kept every port of ``shg_top``, and its hand-off has not been written yet.
 
 Clocks
 ------
@@ -161,7 +161,7 @@ Parasitics are extracted by OpenROAD's ``extract_parasitics`` with the ASAP7 pla
 Open items
 ----------
 
-These are the rows of the pending list of the sign-off configuration, with their figures from sign-off run 74 on the routed top of run 73 (``runs/top_eco_passes.rst``). The slack figures are estimates (est.), since the banks have only a typical view.
+These are the rows of the pending list of the sign-off configuration, with their figures from sign-off run 74 on the routed top of run 73 (``runs/top_eco_passes.rst``). That top was built from the RTL before commit ac8ce0e, whose repairs change the crossbar, the DMA and the register file. The repaired top has not been routed yet, so none of these figures is of the present RTL. The slack figures are estimates (est.), since the banks have only a typical view.
 
 =======================  ========================================================================
 item                     figure

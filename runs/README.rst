@@ -757,3 +757,43 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 0 router markers after seven passes (first stage)
      - 330 AOI and OAI gates swapped, 933 cells added, 362 resized; 2.18% of the top's cells changed, 16.65% of the block's (interim); 1.14 ns slew at one pin
      - ``top_eco_passes.rst``: second stage then took setup to -27.2 ps, hold -8.3 ps, 3.0% changed
+   * - 76
+     - shg_lane
+     - ``make lane-abstract`` and ``make lane-clock`` on a fresh build folder (same RTL and flow)
+     - +23.5
+     - 
+     - +5.5
+     - 
+     - 0 router markers (route and ECO)
+     - 52 cells added by the ECO, as in run 69; clock arrival 229.2 ps
+     - ``rtl_repair.rst``
+   * - 77
+     - shg_top
+     - ``make top-place`` of the repaired RTL (commit ac8ce0e)
+     - +21.8 (ideal clock, development script)
+     - 0
+     - not judged (ideal clock)
+     - 
+     - 
+     - 31,433 cells at synthesis besides the lanes (33,781 before)
+     - ``rtl_repair.rst``
+   * - 78
+     - shg_top
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on the repaired RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, coverage and mutants pass; six survivors
+     - ``rtl_repair.rst``
+   * - 80
+     - shg_top
+     - ``signoff run --only lock,design,bench,mutants,coverage`` with the bench's tests for mutants 96 and 102
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, coverage and mutants pass; survivors 9, 12, 94 and 109, none visible at a port
+     - ``rtl_repair.rst``

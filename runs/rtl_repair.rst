@@ -1,0 +1,89 @@
+The top's RTL repair and its new layout
+=======================================
+
+Runs 76 onward in ``README.rst``. The build folder started empty on a new machine, so the lane and the top were built again from the committed files. The top's RTL changed at commit ac8ce0e (four repairs, ``doc/spec.rst``, section "RTL freeze"); the lane's did not.
+
+Bench before and after the repair
+---------------------------------
+
+The top bench of commit 57bb16c, built once on the RTL of 213a41b and once on the repaired RTL (``make bench-top``, Verilator). Each new check fails on the old RTL and passes on the new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of 213a41b
+     - repaired RTL
+   * - ``link_rate``, DMA to each lane
+     - 512 cycles for lanes 0 to 5, 543 for lanes 6 and 7
+     - 512 for every lane
+   * - ``link_rate``, 192 drain beats
+     - 192 cycles to lane 1, 203 to lanes 4 and 5, 225 to lanes 6 and 7, the same back
+     - 192 on every link
+   * - ``dma_reset``, 12 resets inside a cycle
+     - both ports low before the next edge in 12 of 12
+     - pass
+   * - ``fabric_reset``, 20 releases during a core reset
+     - 4 read ``STATUS`` 0x5 and ``IRQ_STATUS`` 0
+     - pass (13 count the core reset, 7 do not)
+   * - ``make fabric-split``, 16 rounds
+     - 3 rounds end on a mix of reset and sent values
+     - pass (no round splits a flop)
+   * - ``workload``, ``sheet_cycles``
+     - 48.41
+     - 50.98
+
+The drain figures count from the first taken beat to the last, both included. Every other run of the top bench passes on both.
+
+The workload's figure rose by 2.6 cycles per sheet, still inside 64. It grows along the chain of lanes (lane 0 46.53 on both, lane 7 48.41 and 50.98), and every link of the chain already ran at one beat per cycle before the repair (loops of 13 and 15 cycles). The figure is taken from each lane's fourth sheet on; why the downstream lanes stretch has not been traced.
+
+Run 76: the lane again
+----------------------
+
+``make lane-abstract LANE_THREADS=12``, then ``make lane-clock LANE_THREADS=12``. The lane came out as in runs 23, 50 and 69, figure for figure: its repair ECO added the same 52 cells (4 slew, 48 hold) and reads setup +23.5 ps at SS and hold +5.5 ps at FF on its own extraction, and its mean register clock arrival is 229.2 ps. On this machine the detailed route took 76 minutes (``5_route 4581 s``) and the repair ECO 47 (``6_1_eco 2805 s``); its router went 696, 479, 476 and 0 markers, as before.
+
+Run 77: the top placed
+----------------------
+
+``make top-place TOP_THREADS=3`` beside run 76. Synthesis gives 31,433 cells besides the lanes (33,781 before), since each slice lost its 131 destination and credit registers: a slice is 1,109 cells against 1,374. The fabric reset synchronizer adds two flops. Read with ideal clocks on placement parasitics at SS (a development script, not in the flow), the placed top meets setup, worst +21.8 ps on ``dma_out_valid``. The paths that the repair made single-cycle have room there:
+
+==============================================================  ==============
+path, worst endpoint                                            slack at SS
+==============================================================  ==============
+strip register through a slice's select to ``xin_data``          +193.2 ps
+same to ``xin_valid``                                            +294.1 ps
+a lane's credit through the strip to another lane's              +296.6 ps
+``xout_credit``
+the DMA's credit counter, worst of every path into it           +67.7 ps
+==============================================================  ==============
+
+Run 78: functional sign-off of the repaired RTL
+-----------------------------------------------
+
+``signoff run signoff/shg_top.toml --only lock,design,bench,mutants,coverage`` on commit 005f5a0.
+
+The command's verdict: ``SIGNOFF PARTIAL shg_top (not signed off): 5 passed``, with lock, design, bench (16 items, every run), coverage and mutants passing. The bench's figures are ``bench_sheet_cycles=50.76`` and ``bench_load_latency=9``, and every ``link_*`` figure is 512 from the DMA and 192 between lanes. Of 53 mutants, 44 were caught, one proved equivalent, one set aside and six survived::
+
+    survivor 9 (all): rtl/shg_scoreboard.sv:84: bit 0 of a constant inverted in '{1'b0, cand_seg} <= 3'(s + 1)', in the logic of u_lane2.u_scoreboard.seg_used
+    survivor 12 (all): rtl/shg_reset_sync.sv:10: u_core_reset_sync.meta_q stuck at 1
+    survivor 94 (control): rtl/shg_xbar_slice.sv:80: 'in_valid & routed' stuck at 1 as the condition of 'if (in_valid & routed) begin', in the logic of u_xbar.g_port[2].g_on.u_slice.launch_data_q
+    survivor 96 (control): rtl/shg_writeback.sv:88: u_lane1.u_linebuf.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_lane1.u_writeback.skid_head
+    survivor 102 (control): rtl/shg_cfg_fab.sv:158: 'fab_rst_n & (state_q == ARM) & ~ack_sync & ready_sync' inverted as the condition of 'if (fab_rst_n & (state_q == ARM) & ~ack_sync & ready_sync) begin', in the logic of u_cfg_fab.hold_fill
+    survivor 109 (control): rtl/shg_linebuf.sv:95: 'bank_hi == 2'(b)' stuck at 1, in the logic of u_lane4.u_linebuf.fifo_data
+
+Mutants 9 and 12 survived the earlier draws as well and are explained in the README. Mutant 94 loads the launch data register in cycles without a beat; every register and port after it takes that data only with its valid, so no port can show it, although the command's proof did not finish. Mutants 96 and 102 change what a port shows under legal inputs that the bench did not make, and the bench gained tests for them (commit 7e847e4, in the ``core_reset`` run):
+
+- 96 (lane 1's write-back skid pointer not reset). Lane 1 feeds a stalled DMA output until its write-back holds two beats, 19 beats are then let out one at a time, so that the pointer ends odd, and the core is reset and the stall repeated. On a copy of the RTL with that one reset removed, beats 16 and 17 come out swapped (``dma_out beat 16 (image 0 tile 0 beat 16) is fff5a1a5..., expected 5d78f2f6...``).
+- 102 (the held fill copy loading in every cycle but the right one). Each job-start apply is followed at once by a new ``LANE_FILL``, written while ``APPLY_BUSY`` is high, which must go out only with the next apply. On the mutated copy the core takes the new fill (``lane 0: sheet 0 load beat 0 pixel (0, 0) is f5af, expected 0a50``).
+
+Mutant 109 stuck the write of a beat's high word for one entry and bank of lane 4's write queue, entry 5 and bank 0 in the command's netlist. An entry only ever holds rows of one residue modulo 8, and for that pair the high word of the segment's second beat rewrites the bank before the segment can be written to the banks, so no port can show it. A copy with bank 1 instead fails 9 of the 12 runs (``lane 4: sheet 0 load beat 1 pixel (2, 7) is c5e8, expected bfc4``).
+
+Run 80: functional sign-off with the new tests
+-----------------------------------------------
+
+The same command on commit 7e847e4: lock, design, bench, coverage and mutants pass, the figures are those of run 78, and mutants 96 and 102 are caught. The survivors are 9, 12, 94 and 109, each explained above.
+
+Run 79: the top's tree and global routes
+----------------------------------------
+
+``make top-grt TOP_THREADS=8 TOP_CTS_THREADS=4`` once run 76 had finished. The tree stage added 3,693 hold buffers and ended at setup -79.9 ps and hold -0.8 ps on placement parasitics (run 66: 3,577, -70.2 ps and +3.4 ps).

@@ -8,13 +8,15 @@ The top (876 x 218 um, run 73, drawn by `scripts/layout_picture.py`) has the eig
 
 ## Status
 
-Figures come from the flow of commit 6c06e7d (the top) and ff51ba9 (the lane), built on one machine in runs 63 to 75 (`runs/README.rst`). Release 1.0 is not tagged: the top does not sign off yet, and the top's kit ECO has not been signed off.
+The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). Its layout is under way on a fresh build folder: the lane was built again and repeats its earlier figures exactly (run 76), and the repaired top has been placed (run 77) and has its clock tree and global routes (run 79). Its detailed route, ECO, sign-off and kit ECO have not run.
+
+The top's layout figures below are therefore those of the top built from the RTL before the repair (commit 213a41b), with the flow of commit 6c06e7d, in runs 63 to 75 (`runs/README.rst`); the lane's come from the flow of commit ff51ba9. Release 1.0 is not tagged: the repaired top is not laid out, and the top has not signed off.
 
 Closed:
 
 - **The lane** goes from RTL to GDS with `make`, and `signoff run` gives **SIGNOFF PASS** with every check (run 69: setup +24.5 ps at SS, hold +4.2 ps at FF).
 - **The lane's kit ECO** (`make lane-kit-eco`) replaces all 2,618 banned AOI and OAI gates, and `signoff run signoff/shg_lane_eco.toml`, with the frozen limits and the scaled extraction rules, gives **SIGNOFF PASS** (run 69: setup +10.1 ps, hold +5.5 ps, 21.0% of the lane's cells changed). Scan shift and the four-state reset check pass on its netlist.
-- At the top, every check of `signoff run` but three passes on the routed top of run 73 (run 74): routing, DRC, LVS, the static drop with every lane drawing its own power (1.48%), equivalence, gate-level simulation, power, macros, levels and the rest. Hold is met at every corner (+1.6 ps at FF). The project's floorplan targets and scan shift through every chain pass.
+- At the top, every check of `signoff run` but three passes on the routed top of run 73, built from the RTL before the repair (run 74): routing, DRC, LVS, the static drop with every lane drawing its own power (1.48%), equivalence, gate-level simulation, power, macros, levels and the rest. Hold is met at every corner (+1.6 ps at FF). The project's floorplan targets and scan shift through every chain pass.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -28,8 +30,8 @@ In this pass the top's ECO on the routed database changed from one pass to two. 
 
 | target | limit | lane | lane, kit ECO | top | top, kit ECO |
 |---|---|---|---|---|---|
-| cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 48.3 per sheet from the DMA, eight lanes (run 74, `bench`) | same RTL |
-| load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9 (run 74) | same RTL |
+| cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 50.8 per sheet from the DMA, eight lanes, repaired RTL (run 78, `bench`) | same RTL |
+| load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9, repaired RTL (run 78) | same RTL |
 | setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | **-27.2 ps** after the second stage, own extraction (run 75); sign-off not run |
 | hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +1.6 ps (run 74) | **-8.3 ps**, own extraction (run 75) |
 | slew | 0.32 ns | met (run 69) | met (run 69) | **4 pins over at SS**, 0.3258 ns (run 74) | **10 pins over at SS**, own extraction (run 75) |
@@ -45,7 +47,7 @@ In this pass the top's ECO on the routed database changed from one pass to two. 
 | banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | 0 after the first stage; the second stage had them on its dont-use list, not counted after it (run 75) |
 | share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | 3.0% of 60,040 (1,406 added, 13 removed, 371 resized; run 75); block share not computed |
 
-A bold figure misses its limit. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and two changes with a report or a probe as their reason followed (`doc/spec.rst`, section "RTL freeze").
+A bold figure misses its limit. In the top's columns every figure from setup slack down is of the top built from the RTL before the repair (runs 73 to 75); the repaired top has not reached them yet. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and six changes with a report, a probe or a failing case as their reason followed (`doc/spec.rst`, section "RTL freeze").
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
@@ -58,8 +60,13 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - Flat timing has not run on the ECO'd netlists, and scan shift and the reset check have not run on the ECO'd top of run 75 (`make eco-netlist-checks` was last run in run 62, before that top existed, and failed on it).
 - In the ECO report's second pass, the line `nets rerouted 0` counts only nets cleared after a stop on a pin without an access point; the nets routed are the changed ones (539 in run 73).
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
-- Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top, with the new scoreboard flags, the draw left four survivors. The bench gained a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows, which catch the forced flag of cell 1, row 12 (mutant 22). Two are equivalent: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads, and write-queue entry 5 taking the high word in bank 0 (mutant 107), which only ever holds rows whose second beat puts it there. A port digest of every cycle matched a control build over the ten runs and stress seeds 3 to 16. The fourth releases every core reset one cycle earlier (mutant 12), inside the interface's bound of 8 cycles.
-- After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. A top mutant draw on the new RTL passed with the three survivors listed above (9, 12 and 107).
+- Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top an earlier draw led to a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows (mutant 22). The draw on the repaired RTL (run 80) leaves four survivors that no port can see: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads; lane 4's write-queue entry 5 taking the high word in bank 0 (mutant 109, 107 in the earlier draw), which only ever holds rows whose second beat puts it there; a slice's launch data register loading in cycles without a beat (mutant 94), whose data every later register and port takes only with its valid; and every core reset released one cycle earlier (mutant 12), inside the interface's bound of 8 cycles. Run 78 had two more, a write-back skid pointer without its reset and the held fill copy loading at the wrong time (96 and 102), and the bench gained tests that catch both (commit 7e847e4).
+- After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. Since commit ac8ce0e the ports close just after the first edge that samples the reset, and the `dma_reset` run's rounds inside a cycle check it.
+- At three pair hops (lanes 0 and 1 with lanes 6 and 7) a lane-to-lane link's credit loop is 16 cycles, all of its 16 credits, so one cycle more anywhere in the loop costs a sixteenth of the rate. A destination lane's own reads also slow its link while they have the banks (about 0.67 beat per cycle during a sheet load at three hops, 49 beats per 64 cycles in all against the 32 a lane needs; DR-39). The `link_rate` run measures the link with no reads only.
+- The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside, so for the credit path the two lanes' budgets together leave the top nothing, although the placed path has about 300 ps to spare (run 77). The top's timing with the lanes' own views and flat timing judge it; the lane's budgets were not changed (DR-35).
+- With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. Every link of that chain already ran at one beat per cycle before, and the cause has not been traced.
+- The DMA's first port-gate history register samples the core reset synchronizer's asynchronously cleared output, so it acts as a synchronizer stage, but it is neither named nor constrained as one (DR-40). The same was true before the repair.
+- `make fabric-split` writes its split into registers inside the design by name, so it is not part of the top bench; a renamed register makes it fail to build, which counts as a failure. It writes one fixed split pattern, and on the repaired RTL no round splits a flop, so only the "completes with the configuration sent" side of the rule is seen there.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
 - Timing of the SRAMs rests on the kit's single typical view with a 10% derate, so every figure that depends on it is an estimate.
 
