@@ -214,7 +214,7 @@ Size
 
 The plan estimated 23,000 instances for a lane and 14,000 for the top without its 3,700 port buffers, about 20,000 with them. At eight lanes that is about 200,000 placed instances and 32 SRAM macros. ``LANES`` is set at the first synthesis to come nearest 200,000 instances, and the counts are recorded in ``runs/``.
 
-The top's estimate was low. Synthesis gives it 33,721 cells (``runs/synth_counts.txt``), of which the crossbar takes 18,962 (its bus stages 6,596 and the nine slices 12,366) and the DMA 6,402. The routed top of run 36 has 56,810 cells besides fill, taps and decap:
+The top's estimate was low. Synthesis gave it 33,721 cells (``runs/synth_counts.txt``), of which the crossbar took 18,962 (its bus stages 6,596 and the nine slices 12,366) and the DMA 6,402. The repair of commit ac8ce0e took the destination and credit registers out of the slices, and synthesis now gives 31,433 cells, the nine slices 9,981 of them (run 77). The routed top of run 36 has 56,810 cells besides fill, taps and decap:
 
 .. list-table::
    :header-rows: 1

@@ -87,3 +87,12 @@ Run 79: the top's tree and global routes
 ----------------------------------------
 
 ``make top-grt TOP_THREADS=8 TOP_CTS_THREADS=4`` once run 76 had finished. The tree stage added 3,693 hold buffers and ended at setup -79.9 ps and hold -0.8 ps on placement parasitics (run 66: 3,577, -70.2 ps and +3.4 ps).
+
+Read after the tree with propagated clocks on placement parasitics at SS (the development script), the worst setup paths are the DMA's and the port-8 slice's clock-gate enables (-54.4 and -28.0 ps), known from runs 36 to 74, and then one of the repair's new single-cycle paths: from the DMA slice's launch register through slice 1's select into lane 1's ``xin_data[122]`` (-18.7 ps). The DMA slice sits in the west band and shares pair 0 with lanes 0 and 1, so its launch register reaches their pins without a hop, and the port-8 slice's registers see their clock late (717.6 ps here against 399.7 ps at the lane's clock pin). Before the repair the slice's destination register took that path in two cycles.
+
+At the start of the repair on the global routes the stage reads (``FLW-1021``)::
+
+    Repair on global routes, before  slow  setup   -335.5 ps, hold   -148.1 ps,  3119 slew faults
+    Repair on global routes, before  fast  setup    -50.2 ps, hold   -170.4 ps,  1338 slew faults
+
+Run 66 read -93.5 ps, -25.7 ps and 1,282 slew faults at SS at the same point. The repair's slew step runs on one thread and was at 33,000 of 53,780 nets after 75 minutes on this machine.
