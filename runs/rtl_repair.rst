@@ -35,7 +35,7 @@ The top bench of commit 57bb16c, built once on the RTL of 213a41b and once on th
 
 The drain figures count from the first taken beat to the last, both included. Every other run of the top bench passes on both.
 
-The workload's figure rose by 2.6 cycles per sheet, still inside 64. It grows along the chain of lanes (lane 0 46.53 on both, lane 7 48.41 and 50.98), and every link of the chain already ran at one beat per cycle before the repair (loops of 13 and 15 cycles). The figure is taken from each lane's fourth sheet on; why the downstream lanes stretch has not been traced.
+The workload's figure rose by 2.6 cycles per sheet, still inside 64. It grows along the chain of lanes (lane 0 46.53 on both, lane 7 48.41 and 50.98), and every link of the chain already ran at one beat per cycle before the repair (loops of 13 and 15 cycles). The figure is taken from each lane's fourth sheet on. Run 82 below traces the rise to the end of the job.
 
 Run 76: the lane again
 ----------------------
@@ -96,3 +96,40 @@ At the start of the repair on the global routes the stage reads (``FLW-1021``)::
     Repair on global routes, before  fast  setup    -50.2 ps, hold   -170.4 ps,  1338 slew faults
 
 Run 66 read -93.5 ps, -25.7 ps and 1,282 slew faults at SS at the same point. The repair's slew step runs on one thread and was at 33,000 of 53,780 nets after 75 minutes on this machine.
+
+The stage was cut off with the machine during this repair step, and the build folder was lost with it.
+
+Run 81: the lane again
+----------------------
+
+On a new machine and an empty build folder, ``make lane-abstract LANE_THREADS=8``, then ``make lane-clock LANE_THREADS=12``. The lane repeats run 76: its router went 696 markers after the first pass of the repair ECO to 0, the ECO added 52 cells, and its mean register clock arrival is 229.2 ps. The detailed route took 31 minutes here (``5_route 1844 s``).
+
+Run 82: why the workload's sheet_cycles rose
+--------------------------------------------
+
+We ran the top bench's ``workload`` run on both RTLs with private probes on each lane's line buffer, sheet generator and write-back (not committed), and with seeds 1 to 12 for the drain gaps. The old RTL reads 48.29 to 48.44 and the repaired one 50.71 to 51.41, so the rise is systematic. Over sheets 16 to 80 of a seven-image stream, every lane runs at 48.17 to 48.77 cycles a sheet on both RTLs. The rise is a fixed delay at the end of a job, about 160 to 185 cycles over the run, and the steady rate is unchanged.
+
+The delay appears at sheet 48, the first sheet of the last image, which needs rows from the upstream lane's sheets 52 and 53. While a lane loads its sheets 48 to 53, the lane before it works through its last sheets, which need no writes, so its drains come at about 0.9 beats a cycle. In that window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes 1 to 7, over the downstream lane's sheets 48 to 53
+     - RTL of 213a41b
+     - repaired RTL
+   * - span of the window (cycles)
+     - 301 to 315
+     - 326 to 332
+   * - beats received
+     - 202 to 260
+     - 253 to 294
+   * - segment writes that took a read cycle
+     - 61 to 99
+     - 87 to 116
+   * - cycles the upstream write-back waited for credits
+     - 17 to 46
+     - 0 to 14
+
+With the old loops of 13 and 15 cycles, the upstream lane ran out of credits while the downstream lane read, which paced the burst. With loops of 10 and 12 the burst arrives at full rate, the write queue reaches eight beats, and the writes take the banks, as the Interface's bank arbitration prescribes. The window grows by about as many cycles as the extra writes that took a read cycle, and each hop adds about 25 cycles of lag from lane 2 on (+150 cycles at lane 7, 2.57 a sheet over the 59 sheets of the figure). In a window inside an image (sheets 20 to 25) the spans, beats and writes agree on both RTLs.
+
+No credit is lost or withheld. Each lane received 2,048 ``xin`` beats and returned 2,048 credits, sent 2,048 ``xout`` beats and got 2,048 back, and every write-back ended holding its 16 credits. The crossbar's latency from ``xout`` to ``xin`` fell from 2 or 3 cycles to 1 or 2. We count this a property of the bank arbitration at the end of a job, not a fault, and made no change. Only the workload run at eight lanes was traced, with the bench's processor settings.

@@ -64,7 +64,7 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. Since commit ac8ce0e the ports close just after the first edge that samples the reset, and the `dma_reset` run's rounds inside a cycle check it.
 - At three pair hops (lanes 0 and 1 with lanes 6 and 7) a lane-to-lane link's credit loop is 16 cycles, all of its 16 credits, so one cycle more anywhere in the loop costs a sixteenth of the rate. A destination lane's own reads also slow its link while they have the banks (about 0.67 beat per cycle during a sheet load at three hops, 49 beats per 64 cycles in all against the 32 a lane needs; DR-39). The `link_rate` run measures the link with no reads only.
 - The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside, so for the credit path the two lanes' budgets together leave the top nothing, although the placed path has about 300 ps to spare (run 77). The top's timing with the lanes' own views and flat timing judge it; the lane's budgets were not changed (DR-35).
-- With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. Every link of that chain already ran at one beat per cycle before, and the cause has not been traced.
+- With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. The steady rate is unchanged (48.2 to 48.8 cycles a sheet on both RTLs over a seven-image stream). The rise is a delay at the end of a job: with the shorter credit loop an upstream lane's last burst reaches the downstream lane at full rate, and its writes take bank cycles from the loads of the last image, as the bank arbitration prescribes. No credit is lost (run 82, `runs/rtl_repair.rst`). Only the eight-lane workload was traced.
 - The DMA's first port-gate history register samples the core reset synchronizer's asynchronously cleared output, so it acts as a synchronizer stage, but it is neither named nor constrained as one (DR-40). The same was true before the repair.
 - `make fabric-split` writes its split into registers inside the design by name, so it is not part of the top bench; a renamed register makes it fail to build, which counts as a failure. It writes one fixed split pattern, and on the repaired RTL no round splits a flop, so only the "completes with the configuration sent" side of the rule is seen there.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
