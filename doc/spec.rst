@@ -134,7 +134,7 @@ Top
 
 The top is about 876 x 218 um, close to 4:1. The lanes stand in a row about 6 um above the south edge, 8 um apart, which keeps the channels under the limit of 10 um. The band below them holds the top's port buffers, so each processor pin runs straight up to its lane pin, and one pin-order file sets the order at both levels. The DMA ports and the DMA slice take the west end, in a band 44 um wide. The strip above the lanes, about 78 um deep, holds the crossbar slices above their lanes and the register file and CDC at the west end. Its depth is set by the 1,190 bus wires that cross its centre on M2, M4 and M6. AHB, clock, reset and test pins are on the north edge.
 
-Each crossbar slice, lane link and reset stage is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band, with a free column of 8 um on each side of the fence. The cells cover about 7% of the strip and a third of the west band's fence, and placement spreads them to a density of 0.30 with a free site on each side of every cell, since at 0.60 they packed into the strip's lower half beside the lanes' pins, where the detailed router left most of its markers, and at 0.35 without that padding the router's markers in each 10 um square still followed the cells' density there (run 29). Spreading and padding the cells did not lower the router's first-pass count (run 31), but it leaves room beside every cell for the repair buffers of the ECO. The detailed placer's improvement step is off, since it ignores the padding. The detailed router then runs until it converges, and took the first pass's 23,528 markers to none in seven passes (run 33). The bus stages between lane pairs, the middle stages of the route distribution, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach. The top has no horizontal track over a lane, so a net between cells in two different channels, or between a channel and the west band, must detour through the strip, and global routing overflowed on such nets. Cells that placement, the clock tree builder or timing repair put in a channel below the strip are therefore moved up into the strip: after global placement, after the tree is built (the tree builder centres its tree on the sinks' bounding box, which the west band stretches to the full height) and before global routing. Hard blockages over the channels were tried and made the global placer diverge.
+Each crossbar slice, lane link and reset stage is fenced into the strip above its own lane, 40 um wide and centred on it, so that the slice taps the broadcast buses where they pass. Without fences the placer drew every slice towards the middle of the strip, since each slice reads all nine buses. The DMA, its slice, the register file, the CDC and the reset logic are fenced into the west band, with a free column of 8 um on each side of the fence. The cells cover about 7% of the strip and a third of the west band's fence, and placement spreads them to a density of 0.30 with a free site on each side of every cell, since at 0.60 they packed into the strip's lower half beside the lanes' pins, where the detailed router left most of its markers, and at 0.35 without that padding the router's markers in each 10 um square still followed the cells' density there (run 29). Spreading and padding the cells did not lower the router's first-pass count (run 31), but it leaves room beside every cell for the repair buffers of the ECO. The detailed placer's improvement step is off, since it ignores the padding. The detailed router then runs until it converges, and took the first pass's 23,528 markers to none in seven passes (run 33). Each bus is registered where it enters the next lane pair, and the beat, valid and last registers of all nine buses at a pair boundary are fenced into a column 32 um wide above the gap between the two lanes, 1,170 registers each. From there a beat reaches the farthest slice of the pair and its lane's ``xin`` pins within half a cycle, because the slice's select has no register after the repair of commit ac8ce0e. Left free, the placer put these registers beside their sources, up to 350 um from the slices that they feed (run 84), and in a column at the middle of each pair each bus crossed the column's edge twice and global routing did not converge (run 85). Synthesis would merge the first hops east and west of an interior pair, which take the same beats, so the top's netlist marks every hop register ``keep`` before synthesis. The credit registers of the hops, the middle stages of the route distribution, the clock buffers and all repair buffers stay free, and the columns between the fences leave them room within the detailed placer's reach. The top has no horizontal track over a lane, so a net between cells in two different channels, or between a channel and the west band, must detour through the strip, and global routing overflowed on such nets. Cells that placement, the clock tree builder or timing repair put in a channel below the strip are therefore moved up into the strip: after global placement, after the tree is built (the tree builder centres its tree on the sinks' bounding box, which the west band stretches to the full height) and before global routing. Hard blockages over the channels were tried and made the global placer diverge.
 
 Signals use M1 to M6 in the lane and M1 to M7 at the top. M8 and M9 carry power only.
 
@@ -153,7 +153,7 @@ Budgets
 Port budgets
 ^^^^^^^^^^^^
 
-At the top, the processor ports have 40% of the core period outside the block (364 ps), the DMA streams 50% and the AHB-Lite port 50% of the fabric period, as the requirements set. The lane's own budgets follow from them. Between a top processor pin and the lane pin there is one port buffer and about 10 um of wire, roughly 5% of the period at the slow corner, so the lane would see 45%. We give every signal port of the lane 50% (455 ps) outside, in and out, which leaves the top a further 5% of margin. The crossbar, configuration and status ports of the lane face registers in the top's strip about 70 um away. Clock-to-output, that wire and its repeater take about 14%, well inside 50%. Inside the lane every port is registered at the boundary, so 50% leaves over 400 ps for a port buffer and the wire to the register. The lane's ``core_rst_n`` comes from the registers of the top's reset tree and is timed like any other input. Every minimum delay is 0.
+At the top, the processor ports have 40% of the core period outside the block (364 ps), the DMA streams 50% and the AHB-Lite port 50% of the fabric period, as the requirements set. The lane's own budgets follow from them. Between a top processor pin and the lane pin there is one port buffer and about 10 um of wire, roughly 5% of the period at the slow corner, so the lane would see 45%. We give every signal port of the lane 50% (455 ps) outside, in and out, which leaves the top a further 5% of margin. The configuration and status ports and the crossbar outputs of the lane face registers in the top's strip about 70 um away. Clock-to-output, that wire and its repeater take about 14%, well inside 50%. The crossbar inputs (``xin``) and the credit ports face a bus register up to one and a half lane pitches away through a slice's select (DR-35). Inside the lane every port is registered at the boundary, so 50% leaves over 400 ps for a port buffer and the wire to the register. The lane's ``core_rst_n`` comes from the registers of the top's reset tree and is timed like any other input. Every minimum delay is 0.
 
 In the ``shift`` mode every clock runs at 10 ns. The lane keeps 50% on every port. The top gives its scan pins and processor ports 40% and its DMA, AHB-Lite and ``fab_rst_n`` pins 50%, which leaves at least 1 ns for the wire from the top's north-edge scan pins to the lane pins. In ``func`` the top's scan pins take 40% of their own clock, and ``fab_rst_n`` takes 50% of the fabric period, like the AHB-Lite signals.
 

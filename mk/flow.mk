@@ -93,7 +93,8 @@ TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 
 TOP_CANONICAL_INPUTS = $(TOP_CONFIG) "DESIGN SYNTHESIS" \
-  $(foreach file,$(sort $(wildcard $(TOP_RTL_DIR)/*.sv)),-file $(file))
+  $(foreach file,$(sort $(wildcard $(TOP_RTL_DIR)/*.sv)),-file $(file)) \
+  -file $(FLOW_ROOT)/flow/scripts/top_hop_keep.tcl
 TOP_YOSYS_INPUTS = $(TOP_CONFIG) "DESIGN SYNTHESIS" \
   -file $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil \
   -file $(FLOW_ROOT)/flow/scripts/synth.tcl -text '$(FLOW_DONT_USE)'

@@ -133,3 +133,81 @@ The delay appears at sheet 48, the first sheet of the last image, which needs ro
 With the old loops of 13 and 15 cycles, the upstream lane ran out of credits while the downstream lane read, which paced the burst. With loops of 10 and 12 the burst arrives at full rate, the write queue reaches eight beats, and the writes take the banks, as the Interface's bank arbitration prescribes. The window grows by about as many cycles as the extra writes that took a read cycle, and each hop adds about 25 cycles of lag from lane 2 on (+150 cycles at lane 7, 2.57 a sheet over the 59 sheets of the figure). In a window inside an image (sheets 20 to 25) the spans, beats and writes agree on both RTLs.
 
 No credit is lost or withheld. Each lane received 2,048 ``xin`` beats and returned 2,048 credits, sent 2,048 ``xout`` beats and got 2,048 back, and every write-back ended holding its 16 credits. The crossbar's latency from ``xout`` to ``xin`` fell from 2 or 3 cycles to 1 or 2. We count this a property of the bank arbitration at the end of a job, not a fault, and made no change. Only the workload run at eight lanes was traced, with the bench's processor settings.
+
+Run 83: the lane's sign-off again
+---------------------------------
+
+``make lane-signoff`` on run 81's lane: ``SIGNOFF PASS``, with every figure of run 69 (setup +24.5 ps at SS, hold +4.2 ps at FF, port skew 24.1 ps, drop 0.26%).
+
+Run 84: why the repaired top misses setup on the global routes
+---------------------------------------------------------------
+
+``make top-place``, then ``make top-grt TOP_THREADS=8 TOP_CTS_THREADS=4``, on the flow of run 79. The tree stage repeated run 79 exactly (3,693 hold buffers, setup -79.87 ps, hold -0.80 ps), and so did the global-route stage up to its repair (setup -335.5 ps at SS, hold -170.4 ps at FF, 3,119 slew faults). We stopped it in the repair's slew step and read the paths with a development script on the tree stage's database, with propagated clocks on fresh global routes and before the stage's clock balance:
+
+==========================  ====================  ================
+paths, start to end          setup at SS           hold at FF
+==========================  ====================  ================
+strip to lane (``xin``)      -415.0 ps, 472 fail   -10.6 ps, 139 fail
+lane to strip                +136.2 ps             -194.4 ps, 2,663 fail
+strip to strip               -295.3 ps, 163 fail   -126.1 ps, 688 fail
+lane to lane (credits)       +221.9 ps             +198.8 ps
+==========================  ====================  ================
+
+The worst path starts at a bus register of pair 1 that carries lane 4's beats and ends at lane 2's ``xin_data[20]``::
+
+    740.7   clock network delay (propagated)
+    893.7 ^ u_xbar/bus_data[1684]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   1276.6 v place32415/Y (BUFx3_ASAP7_75t_L)
+   1588.8 v u_xbar/g_port[2].g_on.u_slice/_1503_/Y (AO222x2_ASAP7_75t_SL)
+   1654.4 v u_lane2/xin_data[20] (shg_lane)
+   1193.1   lane 2's clock pin, after uncertainty
+   -415.0   slack (VIOLATED)
+
+Before the repair the slice's destination register ended this path, a full cycle between strip registers. Now it ends in the lane, whose clock pin is balanced 229 ps ahead of the lane's own registers and whose input takes its part of the cycle, so the strip has a little over half a cycle for it. With ideal clocks the same path showed +193 ps at placement, which is why the placement did not see it.
+
+The bus registers are placed next to their sources, not next to the slices that they feed. Pair 1's registers for lane 4's beats stand at x = 544 to 591 um, above lane 5, while pair 1 spans x = 254 to 455 um:
+
+=====  ===============================  ==========================
+pair   lanes, x (um)                    its bus registers, median x
+=====  ===============================  ==========================
+0      0 and 1, 45 to 246               248 to 332
+1      2 and 3, 254 to 455              225 to 586
+2      4 and 5, 464 to 664              442 to 686
+3      6 and 7, 673 to 873              638 to 685
+=====  ===============================  ==========================
+
+The stage's balance then moves the lanes about 107 ps later (``FLW-1013``: lane registers 580.7 ps against 698.1 ps before, 687.1 against 694.0 after), which leaves the lanes' credits into the strip about 30 ps of setup. A further skew of the lanes' clock therefore cannot mend the ``xin`` paths.
+
+Run 85: bus registers in the middle of each pair
+------------------------------------------------
+
+Two changes to the top's flow. Synthesis had merged the first hops east and west of pairs 1 and 2, whose registers take the same beats, so lanes 2 to 5 each fed both neighbouring pairs from one register: pair 1's bus for lane 4 and pair 3's were one register at x = 586 um. The top's canonical netlist now marks every hop register ``keep`` before synthesis (``flow/scripts/top_hop_keep.tcl``), and synthesis gives 27 hop buses of 130 registers where it gave 23. Each pair's hop registers were then fenced into a column 24 um wide in the middle of the pair (780 registers for pair 0 and 910 for the others).
+
+The tree stage took 7,102 hold buffers (3,693 before) and ended at setup -143.4 ps on placement parasitics, and the register tree came out 175 ps later (top registers at 742.6 ps before its balance, 567.6 ps in run 84). Global routing did not converge: after 19 of its 30 extra iterations, in 45 minutes, it still reported overflow, in tiles along the columns' edges (x = 156 and 761 um, capacity 15 to 21, one or two over). A register in the middle of a pair takes its beats from one side and sends them both ways, so each bus crosses the column's edge twice. We stopped the run.
+
+Run 86: bus registers at the pair boundaries
+--------------------------------------------
+
+The hop registers of each pair boundary, nine buses of 130 beat, valid and last registers, are fenced into a column 32 um wide above the gap between the two lanes, where the plan puts them, with the ``keep`` of run 85. Each bus then crosses every column once. ``make top-grt TOP_THREADS=8 TOP_CTS_THREADS=4``:
+
+- global routing converged without the extra iterations that run 85 needed;
+- the tree stage took 4,948 hold buffers and ended at setup -156.3 ps on placement parasitics, on the DMA's clock-gate enables (known from runs 36 to 74), and its register tree again came out late (top registers 760.7 ps after its balance);
+- at the start of the repair on the global routes::
+
+    Repair on global routes, before  slow  setup   -389.7 ps, hold   -171.7 ps,  1961 slew faults
+    Repair on global routes, before  fast  setup     -2.3 ps, hold   -184.3 ps,   592 slew faults
+
+- on the global routes the register tree reads 928.9 ps before the balance (698.1 ps in run 84), and the port registers 1,033.2 ps on average, from 983.4 to 1,196.3 ps (719.3 ps, 702.8 to 774.0 ps, in run 84).
+
+The paths into the lanes' ``xin`` pins, read as in run 84 before the stage's balance (the lanes 169 ps early against 118 ps in run 84), by their start:
+
+==========================================  ===================  ================
+start                                       run 84               run 86
+==========================================  ===================  ================
+bus register of a hop                       -415.0 ps            -198.8 ps, 119 fail
+DMA slice's launch register (west band)     -311.7 ps            -280.5 ps, 137 fail
+a lane slice's launch register                                   -156.9 ps, 24 fail
+a slice's select register (``feed_q``)                           -123.5 ps
+==========================================  ===================  ================
+
+The boundary columns take about 200 ps off the hop paths, and the stage's balance (about 155 ps on the lanes' side) leaves them within reach of the repair. The DMA slice's launch registers are now the worst: they are port registers of ``dma_in_data`` in the west band, and the register tree reaches the west band about 100 ps after the rest of the strip, so a beat from the DMA to lanes 0 and 1 starts late and has half a cycle to reach the lanes. Why the register tree is about 170 ps later than in run 84 from the tree stage on has not been traced; the sinks that moved are the 3,510 hop registers, now in three dense columns, and the 520 registers that the ``keep`` added.

@@ -50,6 +50,22 @@ foreach lane $lanes {
   lappend groups [list $group [list "u_xbar/g_port\\\[$index\\\]\\.g_on\\.u_slice/" "g_link\\\[$index\\\]" \
     "u_core_reset_tree/g_site\\\[$index\\\]"]]
 }
+# Each bus is registered where it enters the next lane pair, as the plan
+# has it, and these registers stand in a column at that pair boundary. From
+# there their beats reach the slices of the pair and the lanes' xin pins
+# within half a cycle. Left free, the placer put them beside their sources,
+# up to 350 um from the slices (run 84), and in a column at the middle of
+# each pair their wires crossed the column's edges twice and global routing
+# did not converge (run 85).
+set hop_half [expr { round($::env(SHG_HOP_FENCE_WIDTH) * $dbu / 2) }]
+set hop_groups {}
+for { set boundary 0 } { 2 * $boundary + 2 < [llength $lanes] } { incr boundary } {
+  set centre [expr { ([[lindex $lanes [expr { 2 * $boundary + 1 }] 1] xMax] + [[lindex $lanes [expr { 2 * $boundary + 2 }] 1] xMin]) / 2 }]
+  lappend hop_groups [make_fence $block "pair_boundary_$boundary" \
+    [expr { $centre - $hop_half }] [expr { $strip_bottom + $inset_y }] \
+    [expr { $centre + $hop_half }] [expr { [$core yMax] - $inset_y }]]
+}
+
 set group [make_fence $block "west_band" \
   [expr { [$core xMin] + round($west_free * $dbu) }] [expr { [$core yMin] + $inset_y }] \
   [expr { $west_edge - round($west_free * $dbu) }] [expr { [$core yMax] - $inset_y }]]
@@ -64,6 +80,20 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
+  set pair ""
+  if { [regexp {^u_xbar/bus_data\[([0-9]+)\]} $name -> bit] } {
+    set pair [expr { $bit / (9 * 128) }]
+    set source [expr { $bit % (9 * 128) / 128 }]
+  } else {
+    regexp {^u_xbar/g_bus\[([0-9]+)\]\.g_pair\[([0-9]+)\]\.g_hop\.(valid|last)_q} $name -> source pair
+  }
+  if { $pair != "" } {
+    set home [expr { $source == 8 ? 0 : $source / 2 }]
+    set group [lindex $hop_groups [expr { $pair > $home ? $pair - 1 : $pair }]]
+    $group addInst $inst
+    dict incr counts [$group getName]
+    continue
+  }
   foreach entry $groups {
     lassign $entry group patterns
     foreach pattern $patterns {
@@ -75,7 +105,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach entry $groups {
+foreach entry [concat $groups [lmap group $hop_groups { list $group {} }]] {
   set name [[lindex $entry 0] getName]
   if { ![dict exists $counts $name] } {
     utl::error FLW 951 "Fence $name has no cell."

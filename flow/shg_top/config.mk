@@ -34,6 +34,7 @@ export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(SHG_FLOW_DIR)/scripts/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(SHG_FLOW_DIR)/scripts/top_hop_keep.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_HIERARCHICAL = 1
@@ -82,6 +83,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHG_FLOW_DIR)/scripts/top_regions.tcl
 # detailed placer's reach of free rows, since global placement and the tree
 # builder also put free cells in them.
 export SHG_FENCE_INSET = 28.0 4.0 8.0
+# The bus registers at each pair boundary take a column this wide (um) in
+# the middle of the 64 um between the two lanes' fences, leaving 16 um free
+# on each side.
+export SHG_HOP_FENCE_WIDTH = 32.0
 export POST_GLOBAL_PLACE_TCL = $(SHG_FLOW_DIR)/scripts/top_post_gpl.tcl
 export SHG_SCAN_CHAINS = core_clk {32 33 34 35} fab_clk {36}
 export SHG_SYNC_FIRST_STAGE = *meta_q*
