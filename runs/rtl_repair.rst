@@ -205,7 +205,7 @@ The paths into the lanes' ``xin`` pins, read as in run 84 before the stage's bal
 start                                       run 84               run 86
 ==========================================  ===================  ================
 bus register of a hop                       -415.0 ps            -198.8 ps, 119 fail
-DMA slice's launch register (west band)     -311.7 ps            -280.5 ps, 137 fail
+DMA slice's launch register (west band)     not read             -280.5 ps, 137 fail
 a lane slice's launch register                                   -156.9 ps, 24 fail
 a slice's select register (``feed_q``)                           -123.5 ps
 ==========================================  ===================  ================
