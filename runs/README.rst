@@ -787,6 +787,16 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - bench, coverage and mutants pass; six survivors
      - ``rtl_repair.rst``
+   * - 79
+     - shg_top
+     - ``make top-grt`` of the repaired RTL, stopped by the end of the session in the repair on global routes
+     - -79.9 after the tree (placement parasitics); -335.5 at the start of the repair
+     - 
+     - -0.8 after the tree; -170.4 at the start of the repair
+     - 
+     - 
+     - 3,693 hold buffers at the tree; 3,119 slew faults at SS at the start of the repair
+     - ``rtl_repair.rst``
    * - 80
      - shg_top
      - ``signoff run --only lock,design,bench,mutants,coverage`` with the bench's tests for mutants 96 and 102
@@ -796,4 +806,64 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 
      - bench, coverage and mutants pass; survivors 9, 12, 94 and 109, none visible at a port
+     - ``rtl_repair.rst``
+   * - 81
+     - shg_lane
+     - ``make lane-abstract``, ``make lane-clock`` on a new machine
+     - +23.5 (ECO, own extraction)
+     - 
+     - +5.5
+     - 0
+     - 0
+     - as runs 23, 50, 69 and 76
+     - ``rtl_repair.rst``
+   * - 82
+     - shg_top
+     - top bench ``workload`` with private probes, both RTLs, seeds 1 to 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``sheet_cycles`` rise traced to the end of a job; no credit lost
+     - ``rtl_repair.rst``
+   * - 83
+     - shg_lane
+     - ``make lane-signoff`` of run 81
+     - +24.5
+     - 0
+     - +4.2
+     - 
+     - 0
+     - SIGNOFF PASS, run 69's figures
+     - ``rtl_repair.rst``
+   * - 84
+     - shg_top
+     - as run 79, stopped in the repair on global routes; paths read with propagated clocks on fresh global routes
+     - -335.5 at the start of the repair; -415.0 before the balance
+     - -48.6 ns before the balance
+     - -170.4 at the start of the repair
+     - 0
+     - 
+     - hop registers up to 350 um from their slices; lanes 2 and 3's ``xin`` paths worst
+     - ``rtl_repair.rst``
+   * - 85
+     - shg_top
+     - hop registers kept in synthesis and fenced in the middle of each pair; stopped in global routing
+     - -143.4 after the tree
+     - 
+     - 
+     - not converged after 19 of 30 extra iterations
+     - 
+     - 7,102 hold buffers at the tree
+     - ``rtl_repair.rst``
+   * - 86
+     - shg_top
+     - hop registers fenced at the pair boundaries (commit 489c28f), ``make top-grt``
+     - -156.3 after the tree; -389.7 at the start of the repair
+     - 
+     - +1.9 after the tree; -184.3 at the start of the repair
+     - 0
+     - 
+     - hop paths -198.8 ps before the balance (-415.0 in run 84); register tree 170 ps later than in run 84, untraced
      - ``rtl_repair.rst``

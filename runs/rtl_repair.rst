@@ -190,7 +190,7 @@ Run 86: bus registers at the pair boundaries
 
 The hop registers of each pair boundary, nine buses of 130 beat, valid and last registers, are fenced into a column 32 um wide above the gap between the two lanes, where the plan puts them, with the ``keep`` of run 85. Each bus then crosses every column once. ``make top-grt TOP_THREADS=8 TOP_CTS_THREADS=4``:
 
-- global routing converged without the extra iterations that run 85 needed;
+- global routing ended with no overflow after 9 extra iterations, where run 85 had not converged after 19;
 - the tree stage took 4,948 hold buffers and ended at setup -156.3 ps on placement parasitics, on the DMA's clock-gate enables (known from runs 36 to 74), and its register tree again came out late (top registers 760.7 ps after its balance);
 - at the start of the repair on the global routes::
 
