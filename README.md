@@ -8,7 +8,7 @@ The top (876 x 218 um, run 73, drawn by `scripts/layout_picture.py`) has the eig
 
 ## Status
 
-The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). Its layout is under way on a fresh build folder: the lane was built again and repeats its earlier figures exactly (run 76), and the repaired top has been placed (run 77) and has its clock tree and global routes (run 79). Its detailed route, ECO, sign-off and kit ECO have not run.
+The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). Its layout is under way: the lane was built again twice and repeats its earlier figures exactly, and signs off again (runs 76, 81, 83). The repaired top does not yet close on the global routes. Its crossbar now feeds the lanes' `xin` pins from the strip's bus registers through a slice's select in half a cycle, and with the bus registers placed freely beside their sources those paths read -415 ps before the clock balance (run 84). The flow now keeps every bus register in synthesis and fences the registers of each pair boundary into a column there (commit 489c28f), which takes about 200 ps off those paths (run 86). In the same run the register tree came out about 170 ps later than before and the stage began its repair at -389.7 ps of setup at SS, the worst now on the DMA slice's paths to lanes 0 and 1 and the west band's clock. The repaired top's detailed route, ECO, sign-off and kit ECO have not run.
 
 The top's layout figures below are therefore those of the top built from the RTL before the repair (commit 213a41b), with the flow of commit 6c06e7d, in runs 63 to 75 (`runs/README.rst`); the lane's come from the flow of commit ff51ba9. Release 1.0 is not tagged: the repaired top is not laid out, and the top has not signed off.
 
@@ -63,7 +63,8 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top an earlier draw led to a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows (mutant 22). The draw on the repaired RTL (run 80) leaves four survivors that no port can see: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads; lane 4's write-queue entry 5 taking the high word in bank 0 (mutant 109, 107 in the earlier draw), which only ever holds rows whose second beat puts it there; a slice's launch data register loading in cycles without a beat (mutant 94), whose data every later register and port takes only with its valid; and every core reset released one cycle earlier (mutant 12), inside the interface's bound of 8 cycles. Run 78 had two more, a write-back skid pointer without its reset and the held fill copy loading at the wrong time (96 and 102), and the bench gained tests that catch both (commit 7e847e4).
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. Since commit ac8ce0e the ports close just after the first edge that samples the reset, and the `dma_reset` run's rounds inside a cycle check it.
 - At three pair hops (lanes 0 and 1 with lanes 6 and 7) a lane-to-lane link's credit loop is 16 cycles, all of its 16 credits, so one cycle more anywhere in the loop costs a sixteenth of the rate. A destination lane's own reads also slow its link while they have the banks (about 0.67 beat per cycle during a sheet load at three hops, 49 beats per 64 cycles in all against the 32 a lane needs; DR-39). The `link_rate` run measures the link with no reads only.
-- The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside, so for the credit path the two lanes' budgets together leave the top nothing, although the placed path has about 300 ps to spare (run 77). The top's timing with the lanes' own views and flat timing judge it; the lane's budgets were not changed (DR-35).
+- The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside. With ideal clocks the placed paths showed about 200 to 300 ps to spare (run 77), but that view gives the lane the 229 ps of its own clock tree for free. With propagated clocks on the global routes the `xin` paths miss (run 84: -415 ps before the balance; run 86, with the bus registers at the pair boundaries: -198.8 ps from a bus register and -280.5 ps from the DMA slice), and a lane's credit into the strip keeps only about 30 ps after the balance, so skewing the lanes later cannot help. The lane's budgets were not changed (DR-35).
+- From run 85 on, the top's register tree is about 170 ps later than in runs 66 to 84 (760.7 ps at the tree stage's balance against about 590 ps). Its root carries 15 of the tree builder's latency-balancing buffers, and the tree is 10 to 11 buffers deep. The change that came with it is the bus registers' columns and the 520 registers that keeping them apart added. The cause has not been traced, and it costs the west band most: its port registers see the clock from 983 to 1,196 ps on the global routes (run 86).
 - With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. The steady rate is unchanged (48.2 to 48.8 cycles a sheet on both RTLs over a seven-image stream). The rise is a delay at the end of a job: with the shorter credit loop an upstream lane's last burst reaches the downstream lane at full rate, and its writes take bank cycles from the loads of the last image, as the bank arbitration prescribes. No credit is lost (run 82, `runs/rtl_repair.rst`). Only the eight-lane workload was traced.
 - The DMA's first port-gate history register samples the core reset synchronizer's asynchronously cleared output, so it acts as a synchronizer stage, but it is neither named nor constrained as one (DR-40). The same was true before the repair.
 - `make fabric-split` writes its split into registers inside the design by name, so it is not part of the top bench; a renamed register makes it fail to build, which counts as a failure. It writes one fixed split pattern, and on the repaired RTL no round splits a flop, so only the "completes with the configuration sent" side of the rule is seen there.
