@@ -867,3 +867,23 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - hop paths -198.8 ps before the balance (-415.0 in run 84); register tree 170 ps later than in run 84, untraced
      - ``rtl_repair.rst``
+   * - 87
+     - shg_top
+     - trial: kept hop registers without the boundary columns, to the end of the tree stage
+     - -64.3 after the tree
+     - 
+     - +1.8 after the tree
+     - 
+     - 
+     - register tree as before (top registers 560.8 to 595.1 ps); 52 latency buffers
+     - ``rtl_repair.rst``
+   * - 88
+     - shg_top
+     - trial: boundary columns with a clock gate for each column, to the end of the tree stage
+     - -166.4 after the tree
+     - 
+     - -1.9 after the tree
+     - 
+     - 
+     - register tree late as in run 86 (766.2 ps); 100 latency buffers; not kept
+     - ``rtl_repair.rst``

@@ -211,3 +211,44 @@ a slice's select register (``feed_q``)                           -123.5 ps
 ==========================================  ===================  ================
 
 The boundary columns take about 200 ps off the hop paths, and the stage's balance (about 155 ps on the lanes' side) leaves them within reach of the repair. The DMA slice's launch registers are now the worst: they are port registers of ``dma_in_data`` in the west band, and the register tree reaches the west band about 100 ps after the rest of the strip, so a beat from the DMA to lanes 0 and 1 starts late and has half a cycle to reach the lanes. Why the register tree is about 170 ps later than in run 84 from the tree stage on has not been traced; the sinks that moved are the 3,510 hop registers, now in three dense columns, and the 520 registers that the ``keep`` added.
+
+Runs 87 and 88: where the later register tree comes from
+--------------------------------------------------------
+
+Two trials to the end of the tree stage in a copy of the tree, on the netlist with every hop register kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bus registers
+     - tree builder's latency buffers
+     - top registers at the balance
+     - hold buffers
+     - setup after the tree
+   * - 84
+     - free, merged hops
+     - 
+     - 567.6 ps
+     - 3,693
+     - -79.9 ps
+   * - 87
+     - free
+     - 52
+     - 560.8 to 595.1 ps
+     - 4,680
+     - -64.3 ps
+   * - 86
+     - boundary columns
+     - 87
+     - 760.7 ps
+     - 4,948
+     - -156.3 ps
+   * - 88
+     - boundary columns, each column's registers behind a clock gate of its own
+     - 100
+     - 766.2 ps
+     - 5,549
+     - -166.4 ps
+
+So the columns, not the kept registers, make the tree late. The tree builder builds one tree for the 53 clock gates, whose sinks lie 531 um from the root on average, and a register tree 10 to 11 buffers deep, and then delays the register tree's root by a chain of buffers until the two match: 15 such buffers, about 310 ps, sit ahead of the west band's registers in run 86. The four gates that drive registers in two columns 210 to 235 um apart (the merged valid of pairs 1 and 2's first hops) were a likely cause, but giving each column its own gate (run 88) added latency buffers rather than removing them, and it is not in the flow. Which gate tree sets the delay has not been read yet.
