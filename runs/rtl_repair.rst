@@ -216,7 +216,7 @@ The stage's repair went on to the end of the session and did not finish. Its fig
     Repair on global routes, setup   slow  setup   -182.8 ps, hold   -203.5 ps,   136 slew faults
     Repair on global routes, setup   fast  setup    -12.3 ps, hold   -209.2 ps,    83 slew faults
 
-Hold repair then worked on the lanes' status paths into the link registers (``g_link[1].g_on.u_link/status_q[4]``, -173.9 ps at FF, -46.7 ns in all after 540 iterations). The clock balance is made at SS, where a lane's own tree is 241 ps and the top's register tree about 930 ps on the global routes; at FF the lane's tree shrinks to 144 ps and the top's long tree shrinks by more, so the lanes launch late against the strip. A later register tree therefore also costs hold between the lanes and the strip.
+Hold repair then worked on the lanes' status paths into the link registers (``g_link[1].g_on.u_link/status_q[4]``, -173.9 ps at FF, -46.7 ns in all after 540 iterations). The clock balance is made at SS only, and how the lanes and the strip stand against each other at FF with the later tree has not been read.
 
 The boundary columns take about 200 ps off the hop paths, and the stage's balance (about 155 ps on the lanes' side) leaves them within reach of the repair. The DMA slice's launch registers are now the worst: they are port registers of ``dma_in_data`` in the west band, and the register tree reaches the west band about 100 ps after the rest of the strip, so a beat from the DMA to lanes 0 and 1 starts late and has half a cycle to reach the lanes. Why the register tree is about 170 ps later than in run 84 from the tree stage on has not been traced; the sinks that moved are the 3,510 hop registers, now in three dense columns, and the 520 registers that the ``keep`` added.
 
