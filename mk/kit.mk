@@ -97,7 +97,8 @@ KIT_TOP_ECO_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_DIR)/kit.hash \
 # moves the top's setup as well as its hold (run 71). The banned cells join
 # the flow's list of cells not to use.
 KIT_TOP_HOLD_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_TOP_RESULTS)/6_1_kit_eco.hash \
-  -file $(KIT_SCRIPTS)/top_eco.tcl -file $(KIT_SCRIPTS)/hold_trim.tcl -stamp $(KIT_DIR)/kit.hash \
+  -file $(KIT_SCRIPTS)/top_eco.tcl -file $(KIT_SCRIPTS)/hold_trim.tcl -file $(KIT_SCRIPTS)/top_flat_names.tcl \
+  -stamp $(KIT_DIR)/kit.hash \
   -text 'pass 6_1_kit_eco 6_1_fill'
 KIT_BANNED = $(shell cut -d' ' -f1 $(KIT_DIR)/cell_swaps.txt)
 KIT_TOP_FINAL_INPUTS = $(FLOW_ROOT)/flow/shg_top/route.mk FINISHING \

@@ -140,9 +140,11 @@ TOP_ECO_CONFIG := $(FLOW_ROOT)/flow/shg_top/eco.mk
 TOP_ECO_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(TOP_ECO_CONFIG) NUM_CORES=$(TOP_THREADS) \
   SHG_RTL_DIR=$(abspath $(TOP_RTL_DIR)) SHG_SDC=$(abspath $(TOP_SDC))
 TOP_ECO_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/5_route.hash \
-  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -text 'pass 5_route 6_1_eco'
+  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -file $(LANE_SCRIPTS)/top_flat_names.tcl \
+  -text 'pass 5_route 6_1_eco'
 TOP_ECO2_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/6_1_eco.hash \
-  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -text 'pass 6_1_eco 6_1_fill'
+  -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl -file $(LANE_SCRIPTS)/top_flat_names.tcl \
+  -text 'pass 6_1_eco 6_1_fill'
 
 .PHONY: top-eco
 top-eco: top-route

@@ -15,9 +15,12 @@ set eco_stem $::env(SHG_ECO_STEM)
 # and this session extracts only after its database is written.
 set routed_spef $::env(OBJECTS_DIR)/${eco_stem}_routed.spef
 set extraction $::env(OBJECTS_DIR)/${eco_stem}_extract.tcl
+set flat_names $::env(SHG_FLOW_DIR)/scripts/top_flat_names.tcl
 set file [open $extraction w]
 puts $file "source \$::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input.odb $eco_input.sdc
+source $flat_names
+shg_flat_clone_names \[ord::get_db_block\]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file \$::env(RCX_RULES)
 write_spef $routed_spef"
@@ -26,6 +29,8 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $extraction >@ stdout 2>@ st
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input.odb $eco_input.sdc
+source $flat_names
+shg_flat_clone_names [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
