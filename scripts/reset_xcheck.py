@@ -56,10 +56,13 @@ OTHER_DOMAIN = {"ahb_": "fab_clk", "irq": "fab_clk"}
 # Edges skipped after the resets are asserted, per clock. The lane samples its
 # reset at the first edge. At the top the core reset passes the synchronizer
 # and the three-stage tree, so a lane samples it at the fourth edge, or at the
-# fifth when the simulator misses the asynchronous assertion at time 0.
+# fifth when the simulator misses the asynchronous assertion at time 0. The
+# fall of fab_rst_n passes a two-flop synchronizer, so the register file and
+# the fabric side enter reset at the third edge of fab_clk that samples it low
+# (Interface, section "Resets").
 SETTLE = {
     "shg_lane": {"core_clk": 1},
-    "shg_top": {"core_clk": 6, "fab_clk": 1},
+    "shg_top": {"core_clk": 6, "fab_clk": 3},
 }
 
 
