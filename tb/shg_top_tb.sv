@@ -264,7 +264,10 @@ module shg_top_tb;
     fab_cycle++;
     if (!fab_rst_n) begin
       fab_reset_edges++;
-      if (fab_reset_edges > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      // The fall of fab_rst_n passes a two-flop synchronizer, so the register
+      // file enters reset at the third edge that samples it low (Interface,
+      // section "Resets"), and its outputs show the reset from the fourth.
+      if (fab_reset_edges > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("HREADYOUT low or HRESP high in fabric reset");
       if (data_active)
         ahb_finish(data_phase, LOST, 'x);
