@@ -51,13 +51,13 @@ clock           period       pin                         latency from the pin to
 ==============  ===========  ==========================  ===================================================
 ``core_clk``    909 ps       lane, north, x = 47.8 um    229.2 ps mean at SS (``make lane-clock``, run 23,
                                                          repeated in the rebuild of 2026-12-22)
-``core_clk``    909 ps       top, north, x = 437.9 um    574.5 ps mean over the top's registers at SS,
-                                                         447.6 ps at TT and 377.9 ps at FF, on the routed
-                                                         top after its ECO (sign-off, run 74,
-                                                         2026-12-24); port registers up to 44.5 ps later
-                                                         at SS and 68.9 ps later at FF
-``fab_clk``     2,500 ps     top, north, x = 2.1 um      200.5 ps mean over its registers at SS (sign-off,
-                                                         run 74)
+``core_clk``    909 ps       top, north, x = 437.9 um    551.7 ps mean over the top's registers at SS,
+                                                         428.5 ps at TT and 361.2 ps at FF, on the
+                                                         repaired top after its ECO (sign-off, run 99,
+                                                         2026-12-25); port registers up to 43.7 ps later
+                                                         at SS and 41.9 ps later at FF
+``fab_clk``     2,500 ps     top, north, x = 2.1 um      193.1 ps mean over its registers at SS (sign-off,
+                                                         run 99)
 ==============  ===========  ==========================  ===================================================
 
 In ``shift`` both clocks run at 10 ns. ``fab_clk`` is asynchronous to ``core_clk``, and every path between them ends at a two-flop synchronizer or at a held copy that a synchronized request captures. From the run-35 figures the lane clock pins see the clock about 424 ps after the top's ``core_clk`` pin. No latency at the fast corner has been recorded for the present build. The routed top still misses sign-off's port skew (see the open items), so the port registers do not yet sit within 45 ps of that mean.
@@ -105,11 +105,11 @@ level                 supply pins                                       drop sha
 ====================  ================================================  ==========  ===========================================
 ``shg_lane``          ``VDD``, ``VSS`` on M6 straps across the lane,    0.4%        0.26% VDD, 0.21% VSS (sign-off, run 24,
                       0.288 um wide, joined by the top's M7 straps                  and run 38 of 2026-12-23 passed again)
-``shg_top``           ``VDD``, ``VSS`` on M9 straps over the whole      1.6%        1.32% VDD, 1.48% VSS, worst at lane 0
-                      die, fed from bumps                                           (sign-off, run 74, 2026-12-24)
+``shg_top``           ``VDD``, ``VSS`` on M9 straps over the whole      1.6%        1.31% VDD, 1.48% VSS, worst at lane 0
+                      die, fed from bumps                                           (sign-off, run 99, 2026-12-25)
 ====================  ================================================  ==========  ===========================================
 
-The two shares add up to the 2% limit per rail. The top's figure counts each lane with the 24.13 mW of its own sign-off run (227.8 mW in all at TT on the workload, run 74). Run 37 had taken the drop without the lanes' power (0.97% VDD, 1.23% VSS), which is why the top's sign-off now waits for the lane's. Each SRAM counts at the fixed 3 mW of the specification.
+The two shares add up to the 2% limit per rail. The top's figure counts each lane with the 24.13 mW of its own sign-off run (226.7 mW in all at TT on the workload, run 99). Run 37 had taken the drop without the lanes' power (0.97% VDD, 1.23% VSS), which is why the top's sign-off now waits for the lane's. Each SRAM counts at the fixed 3 mW of the specification.
 
 The bumps of each rail stand 50 um apart, in 18 columns and 4 rows (72 a rail), and the rows of the two rails are offset by 25 um. Each bump has a 16 um pad and feeds the M9 straps of its rail under it (three, or two in the westmost column) at five points 4 um apart. The committed power sources, which sign-off reads, are written from the grid by ``make top-bumps``, and the chip's bump map must put a bump of the same rail within each such pad.
 
@@ -161,28 +161,25 @@ Parasitics are extracted by OpenROAD's ``extract_parasitics`` with the ASAP7 pla
 Open items
 ----------
 
-These are the rows of the pending list of the sign-off configuration, with their figures from sign-off run 74 on the routed top of run 73 (``runs/top_eco_passes.rst``). That top was built from the RTL before commit ac8ce0e, whose repairs change the crossbar, the DMA and the register file. The repaired top has not been routed yet, so none of these figures is of the present RTL. The slack figures are estimates (est.), since the banks have only a typical view.
+These are the rows of the pending list of the sign-off configuration, with their figures from sign-off run 99 on the repaired top after its ECO (run 93, ``runs/rtl_repair.rst``) and from the project's flat timing (run 97). The slack figures are estimates (est.), since the banks have only a typical view.
 
 =======================  ========================================================================
 item                     figure
 =======================  ========================================================================
-flat timing              setup -28.8 ps at SS in ``func`` (TNS -1.09 ns), on ``dma_in_data[122]``
-                         into the port-8 slice; hold -3.5 ps at FF in ``func`` from lane 6's
-                         writeback into the port-6 slice; ``shift`` met. From the strip into the
-                         lanes hold is +1.5 ps at FF.
-top setup                -13.1 ps at SS over 21 endpoints (0.107 ns in all), on the same DMA input
-                         path with 11 hold buffers; met at TT and FF. Hold is met at every corner
-                         (+1.6 ps at FF).
-top slew                 4 pins over the 0.32 ns limit at SS (worst 0.3258 ns at
-                         ``u_xbar/bus_data[2550]``), none at TT or FF.
-top clocks               port skew 44.5 ps at SS (met), 59.1 ps at TT (72 of 299 port registers over) and
-                         68.9 ps at FF (180 over) against 45.45 ps, the port registers late
-                         against the mean. Clock slew 71.3 ps against 60 ps at one register pin of
-                         lane 2's link at TT.
-top kit ECO              completed (run 75). On its own extraction after the second stage: setup
-                         -27.2 ps at SS, hold -8.3 ps at FF, 10 pins over the slew limit at SS.
-                         3.0% of the top's cells changed. Its sign-off, own checks and hand-off
-                         have not run.
+flat timing              setup -56.3 ps at SS in ``func`` (TNS -0.194 ns), on the top's own
+                         worst path below; an ``xin`` path from the DMA slice into lane 1 at
+                         -22.8 ps at SS; hold -4.7 ps at FF from lane 5 into its link's status
+                         register; ``shift`` setup met.
+top setup                -56.3 ps at SS over 9 endpoints (0.151 ns in all), on the configuration
+                         paths from the register file's core side to lane 7's link registers
+                         and two strip registers at ports 6 and 7; met at TT and FF. Hold is met
+                         at every corner (+2.3 ps at FF).
+top clocks               port skew met at every corner (43.7 ps at SS, 41.9 ps at FF against
+                         45.45 ps). Clock slew 151.6 ps against 60 ps at TT at lane 6's link,
+                         953 of 9,132 clock pins over.
+top kit ECO              not run on the repaired top. On the top before the repair (run 75) it
+                         completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins
+                         at SS on its own extraction, 3.0% of that top's cells changed.
 =======================  ========================================================================
 
-The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 on this build: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO completed both stages (run 75) and changed 3.0% of the top's own cells (1,406 added, 13 removed and 371 resized of 60,040). The whole block's final share has not been computed. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).
+The lane's kit-update ECO, with its hold repair on the routed database, signs off with the frozen limits (run 61, repeated by run 69 and, on the kit ECO rebuilt in run 94, by run 95: SIGNOFF PASS, setup +10.1 ps at SS, hold +5.5 ps at FF); before that stage it missed hold at FF by 1.8 ps (run 56). Its hand-off (``make handoff-lane-eco``) was written again with the hold stage on 2026-12-23. The top's kit-update ECO has not been run on the repaired top; on the top before the repair it completed both stages (run 75) and changed 3.0% of that top's own cells (1,406 added, 13 removed and 371 resized of 60,040). The whole block's final share has not been computed. The lane's share is 21.0% (run 68: 2,632 cells added and 2,618 resized of 25,001).

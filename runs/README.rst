@@ -927,3 +927,63 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 0 after detailed routing
      - 335 slew faults at SS; ECO not finished
      - ``rtl_repair.rst``
+   * - 93
+     - shg_top
+     - ``make top-final`` on run 92 (clone names made flat, commit e4c1ecc): ECO in two passes, final report, GDS
+     - -56.3 at SS (final report); -42.9 after the first pass
+     - -0.151 ns
+     - +2.7 (final report); +15.8 at SS and +2.7 at FF after the second pass
+     - 
+     - first pass 0 markers; second pass reported 1,859 stale markers of a stopped attempt (no short in a fresh check)
+     - 0 slew faults after the second pass; 1,766 cells added in all
+     - ``rtl_repair.rst``
+   * - 94
+     - shg_lane
+     - ``make lane-kit-eco KIT_THREADS=3`` on the frozen lane signed off in run 83
+     - +13.7 at SS after the hold stage
+     - 
+     - +5.7 at FF after the hold stage
+     - 
+     - 0 markers in both stages
+     - 2,632 added, 2,618 resized, 21.0% of 25,001, as in run 68
+     - ``rtl_repair.rst``
+   * - 95
+     - shg_lane
+     - ``signoff run signoff/shg_lane_eco.toml`` on run 94
+     - +10.1
+     - 
+     - +5.5
+     - 
+     - pass
+     - SIGNOFF PASS shg_lane_eco
+     - ``rtl_repair.rst``
+   * - 96
+     - shg_top
+     - ``make top-signoff`` on run 93
+     - -56.3 at SS, 9 endpoints
+     - -0.151 ns
+     - +2.3 at FF
+     - 
+     - routing and DRC pass
+     - SIGNOFF FAIL: gatesim (bench checked the fabric reset one synchronizer too early), electrical (row with nothing under it); open: slack, clocks (clock slew 151.6 ps at TT); port skew met at every corner
+     - ``rtl_repair.rst``
+   * - 97
+     - shg_top
+     - ``make top-targets``, ``scan-shift-top``, ``reset-xcheck``, ``flat-timing`` on run 93
+     - -56.3 at SS, flat
+     - 
+     - -4.7 at FF, flat
+     - 
+     - 
+     - targets, scan shift and (with commit 90b23de) the reset check pass; SLVT 16.2% of 57,973 cells
+     - ``rtl_repair.rst``
+   * - 98
+     - shg_top
+     - ``signoff run --only bench,gatesim`` with the bench fix (commit 6a32976)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, gatesim 24 of 24 pass (partial run)
+     - ``rtl_repair.rst``

@@ -375,3 +375,68 @@ The setup misses at SS are the configuration paths from the register file's core
 ``make top-final TOP_THREADS=12`` then started the ECO: its first pass added 1,533 cells and resized 118 on that extraction, changing 2,975 nets, so it took the wiring of 57,216 signal nets off to route them again. It was stopped in that route at the end of this pass of work, so the ECO's figures, the final report, the GDS and the top's sign-off on the repaired RTL are still to come; ``make top-final`` restarts at the ECO.
 
 ``runs/shg_top_routed.png`` now shows run 92's routed database (``scripts/layout_picture.py`` on ``5_route.odb``, 1000 by 260 pixels), in place of run 73's.
+
+Run 93: the repaired top's ECO and final report
+-----------------------------------------------
+
+``make top-final TOP_THREADS=12`` on run 92's route, with commit e4c1ecc: the ECO now gives the four cloned clock gates of the crossbar and their output nets an underscore for the plain slash in their names before anything is extracted (``top_flat_names.tcl``, 8 names in the first pass, none left for the second), and the extracted parasitics are read without a warning of an instance or net not found (376 such warnings when the same pass had been started without it). The ECO's reports, ``6_1_eco.rpt`` and ``6_1_eco2.rpt``, on each pass's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - routed (run 92)
+     - after the first pass
+     - after the second pass
+   * - setup at SS
+     - -83.3 ps
+     - -42.9 ps
+     - -56.3 ps
+   * - hold at SS, FF
+     - -5.0 ps, -16.6 ps
+     - +6.9 ps, -0.4 ps
+     - +15.8 ps, +2.7 ps
+   * - slew faults at SS, FF
+     - 336, 77
+     - 7, 2
+     - 0, 0
+
+The first pass added 1,559 cells (slew 1,108, setup 9, hold 441, recheck 1) and resized 118, changing 3,023 nets, so it took the wiring of 57,194 signal nets off (1,596 clock nets kept). Its router converged: 27,818, 3,367, 2,126, 139, 9, 3, 3 and 0 markers (``6_1_eco 5216 s``).
+
+The second pass added 207 cells (slew 170, setup 9, hold 28) and resized 18, changing 423 nets, few enough to route alone around the kept wiring. The router stopped 30% into its first pass on a pin without an access point (DRT-1231, ``u_xbar/bus_data[986]$_DFF_P_/SE``), with 1,859 markers counted by then; the script cleared that pin's net and routed again in the same session, and the count went 7,984, 2,253, 2,126, 1,877, 1,872, 1,868 and then 1,859 in every pass up to the twentieth. The script then took every signal net's wiring off (60,422 nets, 1,598 clock nets kept) and routed from the global routes: 30,017, 4,992, 3,802, 1,995, 1,868 and 1,859 again, unchanged until the 64th pass (``6_1_eco2 7049 s``). The report's ``router markers 1859`` and its ``6_1_eco2_drc.rpt`` (1,312 shorts, 357 end-of-line keep-outs and others) are the stopped attempt's markers, which the router went on counting in the same session: ``drt::check_drc`` in a fresh session (a development read) finds no short on the written database (``6_1_fill.odb``), and 841 markers of the five kinds that it also finds on databases that the router finished at zero (745 on ``5_route.odb``, 783 on the first pass's ``6_1_eco.odb``: end-of-line keep-outs, metal spacing, end-of-line spacing, corner spacing, minimum width). The full route that the stale count set off took about an hour, and over the second pass setup at SS went from -42.9 to -56.3 ps, where a route of the changed nets alone would have kept the first pass's wiring. Sign-off's routing and DRC checks judge the route (run 96).
+
+The final report (``6_report``, on the flow's own extraction): setup -56.3 ps at SS (TNS -0.151 ns), on ``u_cfg_core/lane_height[90]`` in the west band to ``g_link[7].g_on.u_link/height_q[6]`` at lane 7, 750 um east through ten buffers, with the launch clock at 633.4 ps and the capture clock at 475.8 ps; hold +2.7 ps. The GDS followed (``6_final_gds``).
+
+``runs/shg_top_routed.png`` now shows run 93's final database (``scripts/layout_picture.py`` on ``6_final.odb``, 1000 by 260 pixels).
+
+Runs 94 and 95: the lane's kit ECO rebuilt and signed off
+---------------------------------------------------------
+
+The build folder held no kit ECO (the machine had been replaced), so ``make kit-rules`` and ``make lane-kit-eco KIT_THREADS=3`` rebuilt it on the frozen lane signed off in run 83, beside run 93 on the same machine (the lane's run in a memory group of 17 GB, which it kept under: 11.2 GB at peak). It repeats run 68 on three threads where run 68 ran on twelve: the kit ECO's router went 10,267, 1,115, 766, 19, 3, 3 and 0 markers (``6_1_kit_eco 7608 s``); the hold stage added the same 7 ``BUFx2``, stopped once on a pin without an access point and routed again to 0 markers (``6_2_kit_hold 3398 s``); its report reads setup +13.7 ps at SS and hold -1.8 to +5.7 ps at FF; and ``kit_changes.txt`` reads 2,632 added, 2,618 resized, 21.0% of 25,001.
+
+``signoff run signoff/shg_lane_eco.toml -j 3 --record --out build/signoff/shg_lane_eco`` (run directly, since ``make lane-kit-signoff`` would first run the lane's own sign-off again, which is current) ends ``SIGNOFF PASS shg_lane_eco: 29 passed`` in 14 minutes, with setup +10.1 ps and hold +5.5 ps, as in run 69. ``make scan-shift-lane-eco`` passes (4 chains, 1,277 shift cycles), and the lane part of the four-state reset check on the ECO'd netlist passes (``scripts/reset_xcheck.py designs/shg_lane.json --netlist`` the ECO'd ``6_final.v``: 19 outputs on ``core_clk`` over 352 edges).
+
+Run 96: the repaired top's sign-off
+-----------------------------------
+
+``make top-signoff SIGNOFF_JOBS=12`` on run 93 (36 minutes, DRC the longest at 2,144 s) ends ``SIGNOFF FAIL shg_top (not signed off): 25 passed; failed: gatesim, electrical; open: slack, clocks``. Passed among others: routing (0 of 62,021 signal nets open, 0 shorts, 0 violations, 1.81 m of wire, 768,838 vias), which settles run 93's stale marker count; DRC (0 judged markers on 388 of 1,936 windows); LVS; the static drop with every lane drawing its own power (1.31% VDD, 1.48% VSS, at most 1.6%); power (226.7 mW at TT on the workload); equivalence; levels; and the bench (every link at one beat per cycle: 512 cycles from the DMA to each lane, 192 between lanes 0 and 1, 4, 5, 6 and 7 both ways). Hold is met at every corner (+2.3 ps at FF, ``ahb_hwdata[7]`` into ``u_regs/fill_staged[71]``; +15.8 ps at SS), and port skew is met at every corner (43.7 ps at SS, 43.4 ps at TT, 41.9 ps at FF against 45.45 ps, no port register over; 68.9 ps at FF in run 74).
+
+- ``slack``: setup -56.3 ps at SS in ``func`` (9 of 20,691 endpoints, 0.151 ns in all): ``u_cfg_core/lane_height[90]`` to ``g_link[7].g_on.u_link/height_q[6]`` (-56.3 ps), ``height_q[0]`` (-37.5 ps) and ``height_q[7]`` (-11.1 ps) of lane 7's link, and two strip registers, ``u_xbar/g_port[6].g_on.feed_mid_q[7]`` (-14.9 ps) and ``u_xbar/g_port[7].g_on.credit_mid_q[6]`` (-14.5 ps). The worst path's capture clock comes 158 ps before its launch clock.
+- ``clocks``: clock slew at TT 151.6 ps against 60 ps at ``g_link[6].g_on.u_link/xout_full``, 953 of 9,132 clock pins over, in ``func`` and ``shift``; not traced yet.
+- ``electrical``: every pin meets its slew and capacitance limits, so the pending row ``shg_top:electrical`` had nothing left under it and the check fails on the row; the row was removed.
+- ``gatesim``: all 24 runs of the top bench on the synthesized netlist fail at fab cycle 2 with ``HREADYOUT low or HRESP high in fabric reset``. The bench checked the two outputs from the second edge that samples ``fab_rst_n`` low, but since commit ac8ce0e the reset's fall passes a two-flop synchronizer, and the register file enters reset at the third such edge (Interface, section "Resets"). The RTL runs passed the same check; why the register file's outputs before its reset differ between the RTL and the netlist was not traced, since neither is defined there. The bench now checks from the fourth edge (commit 6a32976).
+
+Run 97: the project's own checks on the repaired top
+-----------------------------------------------------
+
+On run 93, beside run 96:
+
+- ``make top-targets`` passes: 57,973 cells besides taps, fill and decap, 9,388 of them SLVT (16.2%, at most 25%), outline 876.5 x 218.2 um (4.02:1), 8 lanes, no signal wire above M7.
+- ``make scan-shift-top`` passes: 37 chains, 2,164 shift cycles.
+- ``make reset-xcheck`` failed at first on the top: ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` unknown at fab_clk edges 2 and 3, while ``fab_rst_n`` is low, and known from the fourth edge on. The check judged the fabric outputs from the second edge, as before the synchronizer; it now judges them from the fourth (commit 90b23de), and passes at both levels (top: 77 outputs on ``core_clk`` over 349 edges, 4 on ``fab_clk`` over 126 edges). ``make reset-xcheck-fault`` still finds its lost reset.
+- ``make flat-timing FLAT_JOBS=2`` fails: setup -56.3 ps at SS in ``func`` (TNS -194.0 ps; the top's own worst path), hold -4.7 ps at FF in ``func`` and ``shift`` from lane 5's ``u_sheetgen/sheets_retired[14]`` to ``g_link[5].g_on.u_link/status_q[16]`` (TNS -74.5 ps in ``func``), shift setup met. On the crossbar paths at SS: lane to strip setup +126.3 ps; strip to lane setup -22.8 ps, from the port-8 slice's ``launch_data[54]`` into lane 1's ``u_linebuf/in_data[54]`` (an ``xin`` path of DR-35, whose capture clock in the lane comes 71.5 ps before the launch clock). At FF: lane to strip hold -3.6 ps (lane 4's write-back into the port-4 slice), strip to lane hold +0.8 ps. The top with the lanes' views reads these paths met (run 96: setup misses only on the paths above, hold +2.3 ps at FF at worst).
+
+Run 98: the top bench and gate-level simulation after the bench fix
+-------------------------------------------------------------------
+
+``signoff run signoff/shg_top.toml --only bench,gatesim -j 3 --out build/signoff/shg_top_gatesim`` with commit 6a32976: ``bench`` 16 of 16 and ``gatesim`` 24 of 24 pass (a partial run, which signs nothing off).

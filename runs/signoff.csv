@@ -28,20 +28,38 @@ shg_lane_eco,setup_slack_ns,0.010093
 shg_lane_eco,synth_cells,21224
 shg_lane_eco,timed_endpoints,21018
 shg_lane_eco,wire_length_um,175758
-shg_top,bench_busy_from_ns,2550
-shg_top,bench_busy_to_ns,3204
+shg_top,bench_busy_from_ns,2571
+shg_top,bench_busy_to_ns,3203
+shg_top,bench_link_dma_lane0_cycles,512
+shg_top,bench_link_dma_lane1_cycles,512
+shg_top,bench_link_dma_lane2_cycles,512
+shg_top,bench_link_dma_lane3_cycles,512
+shg_top,bench_link_dma_lane4_cycles,512
+shg_top,bench_link_dma_lane5_cycles,512
+shg_top,bench_link_dma_lane6_cycles,512
+shg_top,bench_link_dma_lane7_cycles,512
+shg_top,bench_link_lane0_lane1_cycles,192
+shg_top,bench_link_lane0_lane4_cycles,192
+shg_top,bench_link_lane0_lane5_cycles,192
+shg_top,bench_link_lane0_lane6_cycles,192
+shg_top,bench_link_lane0_lane7_cycles,192
+shg_top,bench_link_lane1_lane0_cycles,192
+shg_top,bench_link_lane4_lane0_cycles,192
+shg_top,bench_link_lane5_lane0_cycles,192
+shg_top,bench_link_lane6_lane0_cycles,192
+shg_top,bench_link_lane7_lane0_cycles,192
 shg_top,bench_load_latency,9
-shg_top,bench_sheet_cycles,48.34
-shg_top,cell_area_um2,8843.69
+shg_top,bench_sheet_cycles,50.76
+shg_top,cell_area_um2,8411.17
 shg_top,core_area_um2,186975
 shg_top,die_area_um2,191223
 shg_top,excepted_endpoints,1684
 shg_top,exceptions,24
-shg_top,hold_slack_ns,0.001617
+shg_top,hold_slack_ns,0.002323
 shg_top,max_delays_ns,0.909
 shg_top,period_ns,0.909
-shg_top,power_mw,227.834
-shg_top,setup_slack_ns,-0.013085
-shg_top,synth_cells,33781
-shg_top,timed_endpoints,48841
-shg_top,wire_length_um,1.81103e+06
+shg_top,power_mw,226.673
+shg_top,setup_slack_ns,-0.056314
+shg_top,synth_cells,32457
+shg_top,timed_endpoints,46191
+shg_top,wire_length_um,1.8057e+06

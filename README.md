@@ -4,69 +4,69 @@ Richelieu-SHG is the sheet-generator complex of the camera image processor. It f
 
 ![Routed top](runs/shg_top_routed.png)
 
-The repaired top after its detailed route (876 x 218 um, run 92, before its ECO, drawn by `scripts/layout_picture.py`) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band. The strip and the west band are dark with their wiring; the M8 and M9 supply mesh, which covers the whole die, is left out of the picture.
+The repaired top after its ECO (876 x 218 um, run 93's `6_final.odb`, drawn by `scripts/layout_picture.py`) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band. The strip and the west band are dark with their wiring; the M8 and M9 supply mesh, which covers the whole die, is left out of the picture.
 
 ## Status
 
-The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). Its layout is under way: the lane was built again twice and repeats its earlier figures exactly, and signs off again (runs 76, 81, 83). The repaired top's crossbar feeds the lanes' `xin` pins from the strip's bus registers through a slice's select in half a cycle; with the bus registers placed freely beside their sources those paths read -415 ps on the global routes before the clock balance (run 84). The flow now keeps every bus register in synthesis and fences the registers of each pair boundary into a column there (commit 489c28f, run 86), pairs the clock gates on the tree builder's gate tree so that the register tree is no longer delayed to match it (commit e22d88a, run 89), and moves the register tree's buffers 50 um above the lanes, clear of the wires at the lanes' pins (commit 8b588e3, run 91). The global-route stage of run 91 ends at setup -16.7 ps and hold +8.6 ps at SS, hold -0.4 ps at FF and 63 slew faults at SS, on global-route parasitics. Its detailed route converged to no marker (run 92), and on its own extraction, before any ECO, a development read (not a flow report) gives setup -83.3 ps at SS on the configuration paths from the west band to lanes 6 and 7, hold -19.0 ps at SS and -17.1 ps at FF on scan inputs, and 335 slew faults at SS. Its ECO was started and stopped unfinished at the end of this pass of work; the ECO's figures, the final report, the top's sign-off and kit ECO on the repaired RTL are still to come.
+The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). The lane was built again twice and repeats its earlier figures exactly, and signs off again (runs 76, 81, 83); its kit ECO, rebuilt on this build, repeats run 68 and signs off again (runs 94, 95). The repaired top's crossbar feeds the lanes' `xin` pins from the strip's bus registers through a slice's select in half a cycle; with the bus registers placed freely beside their sources those paths read -415 ps on the global routes before the clock balance (run 84). The flow now keeps every bus register in synthesis and fences the registers of each pair boundary into a column there (commit 489c28f, run 86), pairs the clock gates on the tree builder's gate tree so that the register tree is no longer delayed to match it (commit e22d88a, run 89), and moves the register tree's buffers 50 um above the lanes, clear of the wires at the lanes' pins (commit 8b588e3, run 91). The repaired top's detailed route converged to no marker (run 92), and its ECO ran in two passes with the final report and GDS after it (run 93, `make top-final`): setup -56.3 ps at SS on configuration paths from the west band to lane 7's link registers, hold met, no slew fault. Its sign-off (run 99) passes every check but two: setup at SS (-56.3 ps on 9 endpoints) and the clock slew at TT; port skew is now met at every corner. The project's floorplan targets, scan shift through every chain and the four-state reset check pass on it (run 97); flat timing does not. The top's kit ECO has not been run on the repaired top.
 
-The top's layout figures below are therefore those of the top built from the RTL before the repair (commit 213a41b), with the flow of commit 6c06e7d, in runs 63 to 75 (`runs/README.rst`); the lane's come from the flow of commit ff51ba9. Release 1.0 is not tagged: the repaired top is routed but has not finished its ECO, and the top has not signed off.
+The top's figures below are those of the repaired top (runs 93 to 99), built with the flow of commit e4c1ecc (whose stages up to the detailed route are those of commit 8b588e3); the top's kit-ECO column is still run 75, on the top built from the RTL before the repair (commit 213a41b). The lane's figures come from the flow of commit ff51ba9. Release 1.0 is not tagged: the top has not signed off.
 
 Closed:
 
 - **The lane** goes from RTL to GDS with `make`, and `signoff run` gives **SIGNOFF PASS** with every check (run 69: setup +24.5 ps at SS, hold +4.2 ps at FF).
-- **The lane's kit ECO** (`make lane-kit-eco`) replaces all 2,618 banned AOI and OAI gates, and `signoff run signoff/shg_lane_eco.toml`, with the frozen limits and the scaled extraction rules, gives **SIGNOFF PASS** (run 69: setup +10.1 ps, hold +5.5 ps, 21.0% of the lane's cells changed). Scan shift and the four-state reset check pass on its netlist.
-- At the top, every check of `signoff run` but three passes on the routed top of run 73, built from the RTL before the repair (run 74): routing, DRC, LVS, the static drop with every lane drawing its own power (1.48%), equivalence, gate-level simulation, power, macros, levels and the rest. Hold is met at every corner (+1.6 ps at FF). The project's floorplan targets and scan shift through every chain pass.
+- **The lane's kit ECO** (`make lane-kit-eco`) replaces all 2,618 banned AOI and OAI gates, and `signoff run signoff/shg_lane_eco.toml`, with the frozen limits and the scaled extraction rules, gives **SIGNOFF PASS** (run 69, and run 95 on the rebuilt kit ECO of run 94: setup +10.1 ps, hold +5.5 ps, 21.0% of the lane's cells changed). Scan shift and the lane part of the four-state reset check pass on its netlist (run 95).
+- At the top, every check of `signoff run` but two passes on the repaired top after its ECO (run 99): routing (0 opens, 0 shorts), DRC, LVS, the static drop with every lane drawing its own power (1.48%), equivalence, gate-level simulation, power, macros, levels, the bench (every link at one beat per cycle), slew and capacitance, and port skew at every corner (at most 43.7 ps). Hold is met at every corner (+2.3 ps at FF). The project's floorplan targets, scan shift through every chain and the four-state reset check pass (run 97).
 
 Open, each in `signoff/pending` with its figure:
 
-- **Top setup** at SS: -13.1 ps on 21 endpoints (0.107 ns in all), on one DMA input path into the port-8 slice that carries 11 hold buffers (run 74).
-- **Top slew**: 4 pins over 0.32 ns at SS, worst 0.3258 ns; none at TT or FF (run 74).
-- **Top clocks**: port skew is met at SS (44.5 ps) but is 59.1 ps at TT and 68.9 ps at FF against 45.45 ps, the port registers standing late against the mean; one clock pin sees 71.3 ps of slew at TT against 60 ps (run 74).
-- **Flat timing** across the hierarchy: setup -28.8 ps at SS and hold -3.5 ps at FF in `func` (the same DMA path; a lane-to-strip hold path), `shift` met (run 74).
-- **The top's kit ECO** (run 75) swapped all 330 banned gates of the frozen top, and its first stage routed every signal net again to no marker, but read setup -115.3 ps at SS and a 1.14 ns slew at one pin on its own extraction. Its second stage, the top's own ECO script on that route, completed: setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed. The ECO'd top's sign-off and hand-off are still to come, and so are the whole block's final share and a third repair pass.
+- **Top setup** at SS: -56.3 ps on 9 endpoints (0.151 ns in all), on the configuration paths from the register file's core side in the west band to lane 7's link registers, 750 um east, and on two strip registers at ports 6 and 7 (-14.9 ps) (runs 96, 99).
+- **Top clock slew** at TT: 151.6 ps against 60 ps at lane 6's link register `xout_full`, 953 of 9,132 clock pins over; not traced yet (runs 96, 99).
+- **Flat timing** across the hierarchy: setup -56.3 ps at SS in `func` (the same path), an `xin` path from the DMA slice into lane 1 at -22.8 ps at SS (DR-35), hold -4.7 ps at FF from lane 5 into its link's status register; `shift` setup met (run 97).
+- **The top's kit ECO** has not been run on the repaired top, so `eco-checks` fails on the missing database. On the top of the RTL before the repair (run 75) it swapped all 330 banned gates and completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed.
+- **The ECO's second pass** routed every signal net again on a stale marker count (run 93): its route of the 423 changed nets alone stopped once on a pin without an access point, and in the same session the router went on counting the stopped attempt's 1,859 markers, so the script fell back to the full route, and the report still shows 1,859. Sign-off's routing check finds no open and no short on the result. Setup at SS went from -42.9 to -56.3 ps over that pass.
 
-In this pass the top's ECO on the routed database changed from one pass to two. The routed top of run 70 read setup -36.8 ps, hold -21.9 ps and 457 slew faults at SS on its own extraction. The ECO's single pass (run 71) closed most slew faults but lost 88 ps of setup: its setup repair had taken a buffer out of a 222 um net, which met on estimates and not once routed. Setup repair now keeps every buffer, and a second pass repairs the first pass's route on that route's own extraction and routes its 539 changed nets alone (run 73, `runs/top_eco_passes.rst`).
+Since run 73 the top's ECO on the routed database runs in two passes. The routed top of run 70 read setup -36.8 ps, hold -21.9 ps and 457 slew faults at SS on its own extraction. The ECO's single pass (run 71) closed most slew faults but lost 88 ps of setup: its setup repair had taken a buffer out of a 222 um net, which met on estimates and not once routed. Setup repair now keeps every buffer, and a second pass repairs the first pass's route on that route's own extraction and routes its 539 changed nets alone (run 73, `runs/top_eco_passes.rst`).
 
 | target | limit | lane | lane, kit ECO | top | top, kit ECO |
 |---|---|---|---|---|---|
-| cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 50.8 per sheet from the DMA, eight lanes, repaired RTL (run 78, `bench`) | same RTL |
-| load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9, repaired RTL (run 78) | same RTL |
-| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-13.1 ps**, 21 endpoints (run 74) | **-27.2 ps** after the second stage, own extraction (run 75); sign-off not run |
-| hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +1.6 ps (run 74) | **-8.3 ps**, own extraction (run 75) |
-| slew | 0.32 ns | met (run 69) | met (run 69) | **4 pins over at SS**, 0.3258 ns (run 74) | **10 pins over at SS**, own extraction (run 75) |
-| clock port skew, clock slew | 45.45 ps, 60 ps | 24.1 ps, 29.2 ps (run 69) | 24.0 ps, 31.5 ps (run 69) | **68.9 ps at FF, 59.1 ps at TT**, 44.5 ps at SS; **71.3 ps at 1 pin** (run 74) | not run |
-| static IR drop | lane 0.4% per rail, block 1.6% | 0.26% (run 69) | 0.26% (run 69) | 1.48%, each lane drawing 24.13 mW (run 74) | not run |
-| routing, DRC, LVS | clean | pass (run 69) | pass (run 69) | pass; DRC on 388 of 1,936 windows (run 74) | router at 0 markers (run 75); sign-off not run |
-| timing flat across the hierarchy | at least 0 | | not run | **-28.8 ps setup at SS, -3.5 ps hold at FF** in func, shift met (run 74) | not run |
+| cycles per 16x16 result sheet | at most 64 | 49 (run 69, `bench`) | 49 (run 69) | 50.8 per sheet from the DMA, eight lanes, repaired RTL (runs 78, 99, `bench`) | same RTL as before the repair |
+| load request to first beat | at most 12 cycles | 9 (run 69) | 9 (run 69) | 9, repaired RTL (runs 78, 99) | same RTL as before the repair |
+| setup slack at SS, func and shift | at least 0 | +24.5 ps (run 69) | +10.1 ps (run 69) | **-56.3 ps**, 9 endpoints (run 99) | **-27.2 ps** after the second stage, own extraction (run 75); sign-off not run |
+| hold slack at FF | at least 0 | +4.2 ps (run 69) | +5.5 ps (run 69) | +2.3 ps (run 99) | **-8.3 ps**, own extraction (run 75) |
+| slew | 0.32 ns | met (run 69) | met (run 69) | met (run 99) | **10 pins over at SS**, own extraction (run 75) |
+| clock port skew, clock slew | 45.45 ps, 60 ps | 24.1 ps, 29.2 ps (run 69) | 24.0 ps, 31.5 ps (run 69) | 43.7 ps at SS, 43.4 ps at TT, 41.9 ps at FF; **151.6 ps at TT, 953 pins over** (run 99) | not run |
+| static IR drop | lane 0.4% per rail, block 1.6% | 0.26% (run 69) | 0.26% (run 69) | 1.48% VSS, 1.31% VDD, each lane drawing its own sign-off's power (run 99) | not run |
+| routing, DRC, LVS | clean | pass (run 69) | pass (run 69) | pass; DRC on 388 of 1,936 windows (run 99) | router at 0 markers (run 75); sign-off not run |
+| timing flat across the hierarchy | at least 0 | | not run | **-56.3 ps setup at SS, -4.7 ps hold at FF** in func, shift setup met (run 97) | not run |
 | partition utilization | 52% when placed | 50.6% placed (`make lane-check`, run 38), 54.4% routed (run 69) | 54.7% routed (run 69) | | |
-| SLVT share | at most 25% | 19.4% (run 23) | | 13.1% of 60,032 routed cells (run 73, `make top-targets`) | not run |
-| outline | lane at most 12,670 um2, top at most 191,300 um2 and about 4:1 | 12,665 um2 (run 45) | unchanged (run 69, `frozen`) | 191,223 um2, 876.5 x 218.2 um, 4.02:1 (runs 73, 74) | |
-| channels between lanes | at most 10 um | | | 8.42 um (run 73) | |
-| instances | lane 23,000 planned, top 14,000 planned besides the lanes | 21,224 at synthesis, 26,493 routed (runs 15, 23) | 27,633 (run 68) | 33,781 at synthesis; 60,032 routed besides taps, fill and decap (run 73) | |
-| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 330 in the frozen top | 0 after the first stage; the second stage had them on its dont-use list, not counted after it (run 75) |
+| SLVT share | at most 25% | 19.4% (run 23) | | 16.2% of 57,973 routed cells (run 97, `make top-targets`) | not run |
+| outline | lane at most 12,670 um2, top at most 191,300 um2 and about 4:1 | 12,665 um2 (run 45) | unchanged (run 69, `frozen`) | 191,223 um2, 876.5 x 218.2 um, 4.02:1 (runs 97, 99) | |
+| channels between lanes | at most 10 um | | | 8.42 um (run 97) | |
+| instances | lane 23,000 planned, top 14,000 planned besides the lanes | 21,224 at synthesis, 26,493 routed (runs 15, 23) | 27,633 (run 68) | 32,457 at synthesis; 57,973 routed besides taps, fill and decap (runs 97, 99) | |
+| banned instances | none | 2,618 in the frozen lane | 0 (run 68) | 362 in the repaired top of run 93 (`make kit-update`); 330 in the top before the repair | 0 after the first stage on the top before the repair; the second stage had them on its dont-use list, not counted after it (run 75) |
 | share of cells changed by the kit ECO | reported | | 21.0% (2,632 added, 2,618 resized of 25,001; run 68) | | 3.0% of 60,040 (1,406 added, 13 removed, 371 resized; run 75); block share not computed |
 
-A bold figure misses its limit. In the top's columns every figure from setup slack down is of the top built from the RTL before the repair (runs 73 to 75); the repaired top has not reached them yet. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and six changes with a report, a probe or a failing case as their reason followed (`doc/spec.rst`, section "RTL freeze").
+A bold figure misses its limit. The top's column is the repaired top (runs 93 to 99); the top's kit-ECO column is the top built from the RTL before the repair (run 75), since the kit ECO has not been run on the repaired top. The lane's kit-ECO column of run 69 was repeated by runs 94 and 95. Timing that involves the SRAMs rests on the kit's single typical view with a 10% derate, so every slack above is an estimate in that sense. "Same RTL": the kit ECO changes cells and wires only, and the top's benches run on the RTL. The ban, read as every SLVT flip-flop and every `xp` and `x1` AOI and OAI cell, is explained in `doc/spec.rst`, section "Kit update". The RTL was frozen at commit 9c19ad8, and six changes with a report, a probe or a failing case as their reason followed (`doc/spec.rst`, section "RTL freeze").
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
-- The top's detailed route converges in six or seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36), 1 h 42 min (run 57) and 51 minutes (run 70) on four machines, holding 28 to 31 GB at peak. The top's ECO routes every signal net again in its first pass (98 minutes in run 73) and, in its second, the first router pass takes up much of the old wiring around 539 changed nets (53 minutes). `make top-final` therefore takes about three hours after the route. A router cannot share the machine with a second router or a full sign-off.
-- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66). The tree stage used to leave every clock buffer that it took out of the channels in the strip's lowest rows, beside the wires at the lanes' pins, where the global routes of its upper nets and of the gated trees' roots detoured (245 ps on one net of 197 um at FF, run 89); at 50 um above the lanes 129 registers stand more than 50 ps late on the global routes instead of 1,581, and the port registers' mean is 8.6 ps from the mean of all registers instead of 50 ps (run 91). How the port skew reads on the extracted routes has not been measured yet. Sign-off on the routed top after its ECO (run 74) finds port skew met at SS but 59.1 ps at TT and 68.9 ps at FF, every port register over the bar on the late side; the spread grows from SS to FF, and why has not been traced. Hold at FF on inputs with a minimum delay of 0 then pads the DMA's input paths, whose setup at SS is the top's last setup miss.
+- The top's detailed route converges in six or seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36), 1 h 42 min (run 57) 51 minutes (run 70) and 62 minutes (run 92) on five machines, holding 28 to 31 GB at peak. The top's ECO routes every signal net again in its first pass (98 minutes in run 73, 87 in run 93) and, in its second, the first router pass takes up much of the old wiring around the changed nets (53 minutes for 539 nets in run 73; 117 minutes in run 93, where the fall-back to a full route followed). `make top-final` therefore takes two and a half to three and a half hours after the route. A router cannot share the machine with a second router or a full sign-off.
+- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66). The tree stage used to leave every clock buffer that it took out of the channels in the strip's lowest rows, beside the wires at the lanes' pins, where the global routes of its upper nets and of the gated trees' roots detoured (245 ps on one net of 197 um at FF, run 89); at 50 um above the lanes 129 registers stand more than 50 ps late on the global routes instead of 1,581, and the port registers' mean is 8.6 ps from the mean of all registers instead of 50 ps (run 91). On the repaired top after its ECO, sign-off finds port skew met at every corner (43.7 ps at SS, 41.9 ps at FF; run 96, where run 74 had 68.9 ps at FF), but 953 clock pins see more than 60 ps of slew at TT (151.6 ps at lane 6's link), which has not been traced.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). Each step is now legalised before the next, and with the split upper clock nets the stage ends at setup -20.9 ps and hold -0.9 ps (run 66, 66 minutes). The bypass of hold buffers on setup-failing paths found nothing to take out there (run 64), and its hold test had read no slack at all until this pass (DR-33).
 - The ECO scripts take the signal wiring off and route every net again from the global routes when they change thousands of nets, because routes of the changed nets alone stalled then (685 markers on the lane in run 42, 1,760 on the top in run 43). This converges, but the new wiring changes the coupling on every net: it moved hold on a lane scan path below zero (runs 53 to 56), and at the top it moves setup and hold by 10 to 20 ps against the repair's estimates (runs 71, 73). A second stage on the routed database's own extraction mends this: the kit ECO's hold stage on the lane (runs 60, 61), and at the top a second pass of the top's ECO script, in the frozen flow and in the kit ECO (run 73). The kit ECO's first stage (`kit_eco.tcl`, shared with the lane) still lets setup repair take buffers out, the fault behind run 71's loss; at the top the second stage repairs after it. Changing it would rebuild the lane's kit ECO, which signs off, and was left for now.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
-- Flat timing has not run on the ECO'd netlists, and scan shift and the reset check have not run on the ECO'd top of run 75 (`make eco-netlist-checks` was last run in run 62, before that top existed, and failed on it).
+- The repaired top has no kit ECO yet, so flat timing, scan shift and the reset check have not run on an ECO'd top; on the lane's rebuilt kit ECO scan shift and the reset check pass (run 95).
 - In the ECO report's second pass, the line `nets rerouted 0` counts only nets cleared after a stop on a pin without an access point; the nets routed are the changed ones (539 in run 73).
 - The lane's mutant draws passed their limits with survivors that no port can see: two in run 9, and in run 22 only the second of them. In `shg_scoreboard.sv` line 50 (the value after the clear condition inverted, in the logic of `written_q`) the mutant only touches the flags of cell 4 (slot 1, segment 0), and every sheet that reads segment 0 also reads segment 1, whose rows arrive later in the stream. In `shg_linebuf.sv` line 173 (`wr_grant` stuck at 0 in `~wr_grant`) an extra load of the read-data register lands outside the cycles in which that register is used. Lock-step runs of the lane against each mutant over 309 seeds showed no port difference. The bench gained a check that a sheet is taken only after the last input beat that it reads, which catches the same flag fault on cells 5 to 7.
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top an earlier draw led to a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows (mutant 22). The draw on the repaired RTL (run 80) leaves four survivors that no port can see: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads; lane 4's write-queue entry 5 taking the high word in bank 0 (mutant 109, 107 in the earlier draw), which only ever holds rows whose second beat puts it there; a slice's launch data register loading in cycles without a beat (mutant 94), whose data every later register and port takes only with its valid; and every core reset released one cycle earlier (mutant 12), inside the interface's bound of 8 cycles. Run 78 had two more, a write-back skid pointer without its reset and the held fill copy loading at the wrong time (96 and 102), and the bench gained tests that catch both (commit 7e847e4).
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. Since commit ac8ce0e the ports close just after the first edge that samples the reset, and the `dma_reset` run's rounds inside a cycle check it.
 - At three pair hops (lanes 0 and 1 with lanes 6 and 7) a lane-to-lane link's credit loop is 16 cycles, all of its 16 credits, so one cycle more anywhere in the loop costs a sixteenth of the rate. A destination lane's own reads also slow its link while they have the banks (about 0.67 beat per cycle during a sheet load at three hops, 49 beats per 64 cycles in all against the 32 a lane needs; DR-39). The `link_rate` run measures the link with no reads only.
-- The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside. With ideal clocks the placed paths showed about 200 to 300 ps to spare (run 77), but that view gives the lane the 229 ps of its own clock tree for free. With propagated clocks on the global routes the `xin` paths miss (run 84: -415 ps before the balance; run 86, with the bus registers at the pair boundaries: -198.8 ps from a bus register and -280.5 ps from the DMA slice), and a lane's credit into the strip keeps only about 30 ps after the balance, so skewing the lanes later cannot help. After the repair on the global routes of run 91 no path misses by more than 16.7 ps there; the extracted routes have not been read yet. The lane's budgets were not changed (DR-35).
+- The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside. With ideal clocks the placed paths showed about 200 to 300 ps to spare (run 77), but that view gives the lane the 229 ps of its own clock tree for free. With propagated clocks on the global routes the `xin` paths miss (run 84: -415 ps before the balance; run 86, with the bus registers at the pair boundaries: -198.8 ps from a bus register and -280.5 ps from the DMA slice), and a lane's credit into the strip keeps only about 30 ps after the balance, so skewing the lanes later cannot help. After the repair on the global routes of run 91 no path misses by more than 16.7 ps there. On the routed top after its ECO, sign-off with the lanes' views finds no crossbar path among its misses (run 96), but flat timing reads an `xin` path from the DMA slice into lane 1 at -22.8 ps at SS (run 97). The lane's budgets were not changed (DR-35).
 - From run 85 to run 88 the top's register tree came out about 170 ps later than in runs 66 to 84 (760.7 ps at the tree stage's balance against about 590 ps). The cause was the tree builder's tree for the 53 clock gates: left to choose its own clusters, it hung gates 800 um apart on one leaf, their clocks came 700 to 850 ps after the root, and the builder delayed every other branch to match (88 latency buffers). The flow now pairs the gates within 30 um, and the tree stage ends with 30 latency buffers and the top registers at 573.9 ps (run 89, `runs/rtl_repair.rst`).
 - With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. The steady rate is unchanged (48.2 to 48.8 cycles a sheet on both RTLs over a seven-image stream). The rise is a delay at the end of a job: with the shorter credit loop an upstream lane's last burst reaches the downstream lane at full rate, and its writes take bank cycles from the loads of the last image, as the bank arbitration prescribes. No credit is lost (run 82, `runs/rtl_repair.rst`). Only the eight-lane workload was traced.
-- Placement clones four clock gates of the crossbar at the top level under names with a slash (`clone_1_u_xbar/_7854_` and three more). The parasitics file written from the routed top names their pins, but the timer reads the slash as a hierarchy and finds no such instance, so those pins carry no extracted parasitics when the ECO times the routed top (warnings STA-1648 and STA-1650, run 89). The four gates drive bus registers; their nets' wiring is therefore timed without its parasitics in the ECO, and sign-off's own reading of them has not been checked.
+- Placement clones four clock gates of the crossbar at the top level under names with a plain slash (`clone_1_u_xbar/_7854_` and three more, with their output nets). The parasitics writer wrote the slash as it stands, and the timer, reading the file back on the hierarchical design, found no such instance or net (warnings STA-1648 and STA-1650, run 89), so those nets went untimed on their parasitics in the ECO of run 92's route until it was stopped. The top's ECO now gives those names an underscore for the slash before it extracts (`flow/scripts/top_flat_names.tcl`, 8 names; no such warning in run 93).
 - The DMA's first port-gate history register samples the core reset synchronizer's asynchronously cleared output, so it acts as a synchronizer stage, but it is neither named nor constrained as one (DR-40). The same was true before the repair.
 - `make fabric-split` writes its split into registers inside the design by name, so it is not part of the top bench; a renamed register makes it fail to build, which counts as a failure. It writes one fixed split pattern, and on the repaired RTL no round splits a flop, so only the "completes with the configuration sent" side of the rule is seen there.
 - A lane's credit and buffer state reaches the route control a few cycles late, so a routing change is safe only with the touched lanes disabled and idle, as the contract says. The race itself is not tested.
