@@ -176,7 +176,8 @@ top setup                -56.3 ps at SS over 9 endpoints (0.151 ns in all), on t
                          at every corner (+2.3 ps at FF).
 top clocks               port skew met at every corner (43.7 ps at SS, 41.9 ps at FF against
                          45.45 ps). Clock slew 151.6 ps against 60 ps at TT at lane 6's link,
-                         953 of 9,132 clock pins over.
+                         953 of 9,132 clock pins over, on leaf nets whose buffers stand over
+                         30 um from their registers.
 top kit ECO              not run on the repaired top. On the top before the repair (run 75) it
                          completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins
                          at SS on its own extraction, 3.0% of that top's cells changed.

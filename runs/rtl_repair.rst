@@ -422,7 +422,7 @@ Run 96: the repaired top's sign-off
 ``make top-signoff SIGNOFF_JOBS=12`` on run 93 (36 minutes, DRC the longest at 2,144 s) ends ``SIGNOFF FAIL shg_top (not signed off): 25 passed; failed: gatesim, electrical; open: slack, clocks``. Passed among others: routing (0 of 62,021 signal nets open, 0 shorts, 0 violations, 1.81 m of wire, 768,838 vias), which settles run 93's stale marker count; DRC (0 judged markers on 388 of 1,936 windows); LVS; the static drop with every lane drawing its own power (1.31% VDD, 1.48% VSS, at most 1.6%); power (226.7 mW at TT on the workload); equivalence; levels; and the bench (every link at one beat per cycle: 512 cycles from the DMA to each lane, 192 between lanes 0 and 1, 4, 5, 6 and 7 both ways). Hold is met at every corner (+2.3 ps at FF, ``ahb_hwdata[7]`` into ``u_regs/fill_staged[71]``; +15.8 ps at SS), and port skew is met at every corner (43.7 ps at SS, 43.4 ps at TT, 41.9 ps at FF against 45.45 ps, no port register over; 68.9 ps at FF in run 74).
 
 - ``slack``: setup -56.3 ps at SS in ``func`` (9 of 20,691 endpoints, 0.151 ns in all): ``u_cfg_core/lane_height[90]`` to ``g_link[7].g_on.u_link/height_q[6]`` (-56.3 ps), ``height_q[0]`` (-37.5 ps) and ``height_q[7]`` (-11.1 ps) of lane 7's link, and two strip registers, ``u_xbar/g_port[6].g_on.feed_mid_q[7]`` (-14.9 ps) and ``u_xbar/g_port[7].g_on.credit_mid_q[6]`` (-14.5 ps). The worst path's capture clock comes 158 ps before its launch clock.
-- ``clocks``: clock slew at TT 151.6 ps against 60 ps at ``g_link[6].g_on.u_link/xout_full``, 953 of 9,132 clock pins over, in ``func`` and ``shift``; not traced yet.
+- ``clocks``: clock slew at TT 151.6 ps against 60 ps at ``g_link[6].g_on.u_link/xout_full``, 953 of 9,132 clock pins over, in ``func`` and ``shift``. A development read of the final database finds that pin's leaf net, ``clknet_leaf_160_core_clk_regs``, driven from y = 190.9 um, 40 to 46 um above its 8 sinks, which span 75 um in x; of the register tree's 197 leaf nets, 123 (973 sinks) have their buffer more than 30 um from the centre of their sinks. The tree stage's move of commit 8b588e3 takes every clock buffer in the strip's lowest 50 um to 50 um above the lanes, leaf buffers included, so the leaves of the registers in those rows now run long. The count matches the 953 pins over the limit closely, but the pins themselves were not compared.
 - ``electrical``: every pin meets its slew and capacitance limits, so the pending row ``shg_top:electrical`` had nothing left under it and the check fails on the row; the row was removed.
 - ``gatesim``: all 24 runs of the top bench on the synthesized netlist fail at fab cycle 2 with ``HREADYOUT low or HRESP high in fabric reset``. The bench checked the two outputs from the second edge that samples ``fab_rst_n`` low, but since commit ac8ce0e the reset's fall passes a two-flop synchronizer, and the register file enters reset at the third such edge (Interface, section "Resets"). The RTL runs passed the same check; why the register file's outputs before its reset differ between the RTL and the netlist was not traced, since neither is defined there. The bench now checks from the fourth edge (commit 6a32976).
 
