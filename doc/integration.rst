@@ -41,7 +41,7 @@ north       ``core_rst_n``, ``core_clk``, ``scan_en``, ``test_mode``    4       
 north       ``sts_*``, ``xout_credit``, ``xout_*``, ``scan_out``        155     49.4 to 76.3
 ==========  ==========================================================  ======  ==============
 
-The counts and positions are from ``make handoff-lane`` of 2026-12-23 on run 23's lane and ``make handoff-top`` of 2026-12-24 on run 73's top; the ECO keeps every pin where it was. That top was built from the RTL before commit ac8ce0e. The repair kept every port of ``shg_top``, and its hand-off has not been written yet.
+The counts and positions are from ``make handoff-lane`` of 2026-12-23 on run 23's lane and ``make handoff-top`` of 2026-12-24 on run 73's top; the ECO keeps every pin where it was. ``make handoff-top`` of 2026-12-25 on the repaired top of run 93 (the RTL of commit ac8ce0e) gives the same counts and ranges in its pin file, and ``make handoff-lane`` and ``handoff-lane-eco`` were written again on this build the same day.
 
 Clocks
 ------

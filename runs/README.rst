@@ -987,3 +987,13 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - bench 16 of 16, gatesim 24 of 24 pass (partial run)
      - ``rtl_repair.rst``
+   * - 99
+     - shg_top
+     - ``signoff run signoff/shg_top.toml`` on run 93 with the bench fix (commit 6a32976)
+     - -56.3 at SS, 9 endpoints
+     - -0.151 ns
+     - +2.3 at FF
+     - 
+     - routing and DRC pass
+     - SIGNOFF OPEN: slack, clocks (clock slew 151.6 ps at TT, 953 pins); every other check passes
+     - ``rtl_repair.rst``

@@ -435,8 +435,14 @@ On run 93, beside run 96:
 - ``make scan-shift-top`` passes: 37 chains, 2,164 shift cycles.
 - ``make reset-xcheck`` failed at first on the top: ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` unknown at fab_clk edges 2 and 3, while ``fab_rst_n`` is low, and known from the fourth edge on. The check judged the fabric outputs from the second edge, as before the synchronizer; it now judges them from the fourth (commit 90b23de), and passes at both levels (top: 77 outputs on ``core_clk`` over 349 edges, 4 on ``fab_clk`` over 126 edges). ``make reset-xcheck-fault`` still finds its lost reset.
 - ``make flat-timing FLAT_JOBS=2`` fails: setup -56.3 ps at SS in ``func`` (TNS -194.0 ps; the top's own worst path), hold -4.7 ps at FF in ``func`` and ``shift`` from lane 5's ``u_sheetgen/sheets_retired[14]`` to ``g_link[5].g_on.u_link/status_q[16]`` (TNS -74.5 ps in ``func``), shift setup met. On the crossbar paths at SS: lane to strip setup +126.3 ps; strip to lane setup -22.8 ps, from the port-8 slice's ``launch_data[54]`` into lane 1's ``u_linebuf/in_data[54]`` (an ``xin`` path of DR-35, whose capture clock in the lane comes 71.5 ps before the launch clock). At FF: lane to strip hold -3.6 ps (lane 4's write-back into the port-4 slice), strip to lane hold +0.8 ps. The top with the lanes' views reads these paths met (run 96: setup misses only on the paths above, hold +2.3 ps at FF at worst).
+- ``make handoff-lane``, ``make handoff-lane-eco`` and ``make handoff-top`` wrote the hand-off views of the frozen lane, the lane's rebuilt kit ECO and the repaired top under ``build/handoff`` (the top's in 6.4 minutes). The top's pin file has the counts and x ranges of every pin group that the integration notes list.
 
 Run 98: the top bench and gate-level simulation after the bench fix
 -------------------------------------------------------------------
 
 ``signoff run signoff/shg_top.toml --only bench,gatesim -j 3 --out build/signoff/shg_top_gatesim`` with commit 6a32976: ``bench`` 16 of 16 and ``gatesim`` 24 of 24 pass (a partial run, which signs nothing off).
+
+Run 99: the repaired top's sign-off with the bench fix
+------------------------------------------------------
+
+``signoff run signoff/shg_top.toml -j 12 --record --out build/signoff/shg_top`` on run 93 with commit 6a32976 (the pending row ``shg_top:electrical`` removed, the bench checking the fabric reset from its fourth edge), 36 minutes: ``SIGNOFF OPEN shg_top (not signed off): 27 passed; open: slack, clocks``. Every figure is that of run 96: setup -56.3 ps at SS on 9 endpoints, hold +2.3 ps at FF, port skew met at every corner, clock slew 151.6 ps at TT (953 pins over), static drop 1.48% VSS and 1.31% VDD, 226.7 mW at TT, routing and DRC clean. ``gatesim`` passes 24 of 24 and ``electrical`` 13 of 13. The mutant draw passes with the four survivors of run 80 (mutants 9, 12, 94 and 109), which no port can see (README, weak points). ``runs/signoff.csv`` holds its figures.
