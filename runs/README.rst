@@ -997,3 +997,13 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - routing and DRC pass
      - SIGNOFF OPEN: slack, clocks (clock slew 151.6 ps at TT, 953 pins); every other check passes
      - ``rtl_repair.rst``
+   * - 100
+     - shg_top
+     - trial: leaf clock buffers left by their registers in the tree stage, to the end of the tree stage in a copy
+     - -41.9 after the tree
+     - 
+     - +2.9 after the tree
+     - 
+     - 
+     - 0 leaf nets with their buffer over 30 um from their registers (123 in runs 91 to 99); global route not finished; not in the flow
+     - ``rtl_repair.rst``

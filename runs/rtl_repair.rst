@@ -446,3 +446,8 @@ Run 99: the repaired top's sign-off with the bench fix
 ------------------------------------------------------
 
 ``signoff run signoff/shg_top.toml -j 12 --record --out build/signoff/shg_top`` on run 93 with commit 6a32976 (the pending row ``shg_top:electrical`` removed, the bench checking the fabric reset from its fourth edge), 36 minutes: ``SIGNOFF OPEN shg_top (not signed off): 27 passed; open: slack, clocks``. Every figure is that of run 96: setup -56.3 ps at SS on 9 endpoints, hold +2.3 ps at FF, port skew met at every corner, clock slew 151.6 ps at TT (953 pins over), static drop 1.48% VSS and 1.31% VDD, 226.7 mW at TT, routing and DRC clean. ``gatesim`` passes 24 of 24 and ``electrical`` 13 of 13. The mutant draw passes with the four survivors of run 80 (mutants 9, 12, 94 and 109), which no port can see (README, weak points). ``runs/signoff.csv`` holds its figures.
+
+Run 100: trial, leaf clock buffers left by their registers
+-----------------------------------------------------------
+
+In a copy at commit a854d9e, the tree stage's move of clock buffers out of the channels and the strip's lowest 50 um (``top_post_cts.tcl``, commit 8b588e3) was changed to leave a leaf buffer, whose loads are all registers, where it stands in the strip, and to take a leaf buffer out of a channel only to the lanes' top edge; buffers that drive other buffers or clock gates still move 50 um above the lanes. ``make top-cts TOP_CTS_THREADS=4`` (293 s) then moved 199 buffers (904 in run 91) and no leaf buffer out of a channel. Of the register tree's 197 leaf nets none has its buffer more than 30 um from the centre of its registers on the tree database (a development read), against 123 nets (973 registers) on the tree database of runs 91 to 99. The tree stage ended much as run 91's did: top registers at 587.2 ps after the balance (585.3 ps), setup -41.9 ps (-42.1 ps) and hold +2.9 ps (+2.0 ps) on placement parasitics, 7,074 hold buffers (6,813). Its global-route stage was started in the copy and had not finished when these records were written, so the change is not in the flow: the clock slew and the register tree's lateness on routed wires, which the move of commit 8b588e3 was made for, are still to be judged.
