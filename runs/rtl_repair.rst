@@ -403,7 +403,7 @@ Run 93: the repaired top's ECO and final report
 
 The first pass added 1,559 cells (slew 1,108, setup 9, hold 441, recheck 1) and resized 118, changing 3,023 nets, so it took the wiring of 57,194 signal nets off (1,596 clock nets kept). Its router converged: 27,818, 3,367, 2,126, 139, 9, 3, 3 and 0 markers (``6_1_eco 5216 s``).
 
-The second pass added 207 cells (slew 170, setup 9, hold 28) and resized 18, changing 423 nets, few enough to route alone around the kept wiring. The router stopped 30% into its first pass on a pin without an access point (DRT-1231, ``u_xbar/bus_data[986]$_DFF_P_/SE``), with 1,859 markers counted by then; the script cleared that pin's net and routed again in the same session, and the count went 7,984, 2,253, 2,126, 1,877, 1,872, 1,868 and then 1,859 in every pass up to the twentieth. The script then took every signal net's wiring off (60,422 nets, 1,598 clock nets kept) and routed from the global routes: 30,017, 4,992, 3,802, 1,995, 1,868 and 1,859 again, unchanged until the 64th pass (``6_1_eco2 7049 s``). The report's ``router markers 1859`` and its ``6_1_eco2_drc.rpt`` (1,312 shorts, 357 end-of-line keep-outs and others) are the stopped attempt's markers, which the router went on counting in the same session: ``drt::check_drc`` in a fresh session (a development read) finds no short on the written database (``6_1_fill.odb``), and 841 markers of the five kinds that it also finds on databases that the router finished at zero (745 on ``5_route.odb``, 783 on the first pass's ``6_1_eco.odb``: end-of-line keep-outs, metal spacing, end-of-line spacing, corner spacing, minimum width). The full route that the stale count set off took about an hour, and over the second pass setup at SS went from -42.9 to -56.3 ps, where a route of the changed nets alone would have kept the first pass's wiring. Sign-off's routing and DRC checks judge the route (run 96).
+The second pass added 207 cells (slew 170, setup 9, hold 28) and resized 18, changing 423 nets, few enough to route alone around the kept wiring. The router stopped 30% into its first pass on a pin without an access point (DRT-1231, ``u_xbar/bus_data[986]$_DFF_P_/SE``), with 1,859 markers counted by then; the script cleared that pin's net and routed again in the same session, and the count went 7,984, 2,253, 2,126, 1,877, 1,872, 1,868 and then 1,859 in every pass up to the twentieth. The script then took every signal net's wiring off (60,422 nets, 1,598 clock nets kept) and routed from the global routes: 30,017, 4,992, 3,802, 1,995, 1,868 and 1,859 again, unchanged until the 64th pass (``6_1_eco2 7049 s``). The report's ``router markers 1859`` and its ``6_1_eco2_drc.rpt`` (1,312 shorts, 357 end-of-line keep-outs and others) hold the count of the stopped attempt, which the router seems to have carried through the same session: ``drt::check_drc`` in a fresh session (a development read) finds no short on the written database (``6_1_fill.odb``), and 841 markers of the five kinds that it also finds on databases that the router finished at zero (745 on ``5_route.odb``, 783 on the first pass's ``6_1_eco.odb``: end-of-line keep-outs, metal spacing, end-of-line spacing, corner spacing, minimum width). The full route that the stale count set off took about an hour, and over the second pass setup at SS went from -42.9 to -56.3 ps, where a route of the changed nets alone would have kept the first pass's wiring. Sign-off's routing and DRC checks judge the route (run 96).
 
 The final report (``6_report``, on the flow's own extraction): setup -56.3 ps at SS (TNS -0.151 ns), on ``u_cfg_core/lane_height[90]`` in the west band to ``g_link[7].g_on.u_link/height_q[6]`` at lane 7, 750 um east through ten buffers, with the launch clock at 633.4 ps and the capture clock at 475.8 ps; hold +2.7 ps. The GDS followed (``6_final_gds``).
 
