@@ -1005,5 +1005,5 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - +2.9 after the tree
      - 
      - 
-     - 0 leaf nets with their buffer over 30 um from their registers (123 in runs 91 to 99); global route not finished; not in the flow
+     - 0 leaf nets with their buffer over 30 um from their registers (123 in runs 91 to 99); on global routes port registers spread 106 ps (27 ps in run 91), 226 late registers (129); not kept
      - ``rtl_repair.rst``

@@ -450,4 +450,25 @@ Run 99: the repaired top's sign-off with the bench fix
 Run 100: trial, leaf clock buffers left by their registers
 -----------------------------------------------------------
 
-In a copy at commit a854d9e, the tree stage's move of clock buffers out of the channels and the strip's lowest 50 um (``top_post_cts.tcl``, commit 8b588e3) was changed to leave a leaf buffer, whose loads are all registers, where it stands in the strip, and to take a leaf buffer out of a channel only to the lanes' top edge; buffers that drive other buffers or clock gates still move 50 um above the lanes. ``make top-cts TOP_CTS_THREADS=4`` (293 s) then moved 199 buffers (904 in run 91) and no leaf buffer out of a channel. Of the register tree's 197 leaf nets none has its buffer more than 30 um from the centre of its registers on the tree database (a development read), against 123 nets (973 registers) on the tree database of runs 91 to 99. The tree stage ended much as run 91's did: top registers at 587.2 ps after the balance (585.3 ps), setup -41.9 ps (-42.1 ps) and hold +2.9 ps (+2.0 ps) on placement parasitics, 7,074 hold buffers (6,813). Its global-route stage was started in the copy and had not finished when these records were written, so the change is not in the flow: the clock slew and the register tree's lateness on routed wires, which the move of commit 8b588e3 was made for, are still to be judged.
+In a copy at commit a854d9e, the tree stage's move of clock buffers out of the channels and the strip's lowest 50 um (``top_post_cts.tcl``, commit 8b588e3) was changed to leave a leaf buffer, whose loads are all registers, where it stands in the strip, and to take a leaf buffer out of a channel only to the lanes' top edge; buffers that drive other buffers or clock gates still move 50 um above the lanes. ``make top-cts TOP_CTS_THREADS=4`` (293 s) then moved 199 buffers (904 in run 91) and no leaf buffer out of a channel. Of the register tree's 197 leaf nets none has its buffer more than 30 um from the centre of its registers on the tree database (a development read), against 123 nets (973 registers) on the tree database of runs 91 to 99. The tree stage ended much as run 91's did: top registers at 587.2 ps after the balance (585.3 ps), setup -41.9 ps (-42.1 ps) and hold +2.9 ps (+2.0 ps) on placement parasitics, 7,074 hold buffers (6,813). Its global-route stage (``make top-grt TOP_THREADS=4`` in the copy) had reached its repair when these records were written. On the global routes before the repair it reads worse than run 91 where the move of commit 8b588e3 had helped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the global routes
+     - run 91
+     - run 100
+   * - port registers after the re-homing
+     - 629.7 ps mean, 618.5 to 645.1 ps
+     - 606.5 ps mean, 563.8 to 669.8 ps; 32 more than 30 ps from the mean with no leaf in reach
+   * - registers over 50 ps late with no leaf in reach
+     - 129
+     - 226, after 258 were moved to other leaves
+   * - start of the repair, SS
+     - setup -228.0 ps, hold -90.9 ps, 1,523 slew faults
+     - setup -252.7 ps, hold -40.1 ps, 1,991 slew faults
+   * - start of the repair, FF hold
+     - -68.1 ps
+     - -52.0 ps
+
+The spread of the port registers (106 ps against 27 ps) would put port skew, which runs 96 and 99 meet, at risk, so the change is not in the flow. A fix of the clock slew has to keep the leaves' buffers near their registers without bringing back the late upper nets, for example by moving only the buffers that drive other buffers and sizing or splitting the long leaves; that is still to be tried.

@@ -21,7 +21,7 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - **Top setup** at SS: -56.3 ps on 9 endpoints (0.151 ns in all), on the configuration paths from the register file's core side in the west band to lane 7's link registers, 750 um east, and on two strip registers at ports 6 and 7 (-14.9 ps) (runs 96, 99).
-- **Top clock slew** at TT: 151.6 ps against 60 ps at lane 6's link register `xout_full`, 953 of 9,132 clock pins over (runs 96, 99). The tree stage's move of the clock buffers in the strip's lowest 50 um to 50 um above the lanes (commit 8b588e3) takes the leaf buffers of the registers in those rows too: 123 of the register tree's 197 leaf nets (973 sinks) have their buffer over 30 um from their sinks (a development read). A trial that leaves the leaf buffers by their registers ends the tree stage with no such leaf net and the same timing (run 100); it has not been judged on global routes yet and is not in the flow, and it needs a new layout of the top from the tree stage on.
+- **Top clock slew** at TT: 151.6 ps against 60 ps at lane 6's link register `xout_full`, 953 of 9,132 clock pins over (runs 96, 99). The tree stage's move of the clock buffers in the strip's lowest 50 um to 50 um above the lanes (commit 8b588e3) takes the leaf buffers of the registers in those rows too: 123 of the register tree's 197 leaf nets (973 sinks) have their buffer over 30 um from their sinks (a development read). A trial that leaves the leaf buffers by their registers ends the tree stage with no such leaf net and the same timing, but on the global routes the port registers spread over 106 ps instead of 27 ps and 226 registers stand late instead of 129 (run 100), so it was not kept. A fix needs a new layout of the top from the tree stage on.
 - **Flat timing** across the hierarchy: setup -56.3 ps at SS in `func` (the same path), an `xin` path from the DMA slice into lane 1 at -22.8 ps at SS (DR-35), hold -4.7 ps at FF from lane 5 into its link's status register; `shift` setup met (run 97).
 - **The top's kit ECO** has not been run on the repaired top, so `eco-checks` fails on the missing database. On the top of the RTL before the repair (run 75) it swapped all 330 banned gates and completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed.
 - **The ECO's second pass** routed every signal net again on a stale marker count (run 93): its route of the 423 changed nets alone stopped once on a pin without an access point with 1,859 markers counted, and through the retry and the full route that followed in the same session the router's count never fell below that number, so the script fell back to the full route and its report still shows 1,859 markers. A fresh check of the written database finds none of those shorts, and sign-off's routing check finds no open, short or rule violation, so the count evidently carried over from the stopped attempt. The ECO script writes the count in its report and does not stop on it; sign-off judges the route. Setup at SS went from -42.9 to -56.3 ps over that pass. Routing the retry in a fresh session would avoid it; that changes `top_eco.tcl` and so reruns the top's ECO, and was left for the next layout.
