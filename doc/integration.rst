@@ -60,7 +60,7 @@ clock           period       pin                         latency from the pin to
                                                          run 99)
 ==============  ===========  ==========================  ===================================================
 
-In ``shift`` both clocks run at 10 ns. ``fab_clk`` is asynchronous to ``core_clk``, and every path between them ends at a two-flop synchronizer or at a held copy that a synchronized request captures. From the run-35 figures the lane clock pins see the clock about 424 ps after the top's ``core_clk`` pin. No latency at the fast corner has been recorded for the present build. The routed top still misses sign-off's port skew (see the open items), so the port registers do not yet sit within 45 ps of that mean.
+In ``shift`` both clocks run at 10 ns. ``fab_clk`` is asynchronous to ``core_clk``, and every path between them ends at a two-flop synchronizer or at a held copy that a synchronized request captures. From the run-35 figures the lane clock pins see the clock about 424 ps after the top's ``core_clk`` pin. The port registers sit within 45 ps of the top's mean at every corner (sign-off, run 99).
 
 Port budgets
 ------------

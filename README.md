@@ -52,7 +52,7 @@ A bold figure misses its limit. The top's column is the repaired top (runs 93 to
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
 - The top's detailed route converges in six or seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36), 1 h 42 min (run 57) 51 minutes (run 70) and 62 minutes (run 92) on five machines, holding 28 to 31 GB at peak. The top's ECO routes every signal net again in its first pass (98 minutes in run 73, 87 in run 93) and, in its second, the first router pass takes up much of the old wiring around the changed nets (53 minutes for 539 nets in run 73; 117 minutes in run 93, where the fall-back to a full route followed). `make top-final` therefore takes two and a half to three and a half hours after the route. A router cannot share the machine with a second router or a full sign-off.
-- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Run 35 moved 79 late registers to earlier leaves nearby, but a late register's whole branch is often late, so the port registers still spread 71 ps on the late side and sign-off's port skew stays open (run 44: 59.7 ps at SS, 85.3 ps at FF against 45 ps); lane 5's link registers see a clock slew of 167 ps at TT. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66). The tree stage used to leave every clock buffer that it took out of the channels in the strip's lowest rows, beside the wires at the lanes' pins, where the global routes of its upper nets and of the gated trees' roots detoured (245 ps on one net of 197 um at FF, run 89); at 50 um above the lanes 129 registers stand more than 50 ps late on the global routes instead of 1,581, and the port registers' mean is 8.6 ps from the mean of all registers instead of 50 ps (run 91). On the repaired top after its ECO, sign-off finds port skew met at every corner (43.7 ps at SS, 41.9 ps at FF; run 96, where run 74 had 68.9 ps at FF), but 953 clock pins see more than 60 ps of slew at TT (151.6 ps at lane 6's link), on the leaf nets whose buffers that move took 40 um or more away from their registers.
+- Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66). The tree stage used to leave every clock buffer that it took out of the channels in the strip's lowest rows, beside the wires at the lanes' pins, where the global routes of its upper nets and of the gated trees' roots detoured (245 ps on one net of 197 um at FF, run 89); at 50 um above the lanes 129 registers stand more than 50 ps late on the global routes instead of 1,581, and the port registers' mean is 8.6 ps from the mean of all registers instead of 50 ps (run 91). On the repaired top after its ECO, port skew is met at every corner (43.7 ps at SS, 41.9 ps at FF; sign-off, run 99), and clock slew is open at TT: 953 clock pins see more than 60 ps (151.6 ps at lane 6's link), on the leaf nets whose buffers that move took 40 um or more away from their registers.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). Each step is now legalised before the next, and with the split upper clock nets the stage ends at setup -20.9 ps and hold -0.9 ps (run 66, 66 minutes). The bypass of hold buffers on setup-failing paths found nothing to take out there (run 64), and its hold test had read no slack at all until this pass (DR-33).
 - The ECO scripts take the signal wiring off and route every net again from the global routes when they change thousands of nets, because routes of the changed nets alone stalled then (685 markers on the lane in run 42, 1,760 on the top in run 43). This converges, but the new wiring changes the coupling on every net: it moved hold on a lane scan path below zero (runs 53 to 56), and at the top it moves setup and hold by 10 to 20 ps against the repair's estimates (runs 71, 73). A second stage on the routed database's own extraction mends this: the kit ECO's hold stage on the lane (runs 60, 61), and at the top a second pass of the top's ECO script, in the frozen flow and in the kit ECO (run 73). The kit ECO's first stage (`kit_eco.tcl`, shared with the lane) still lets setup repair take buffers out, the fault behind run 71's loss; at the top the second stage repairs after it. Changing it would rebuild the lane's kit ECO, which signs off, and was left for now.
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` miss setup at SS by 30.8 and 21.5 ps. Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. Registering the enables at the ports is an RTL change after the freeze and was not made.
