@@ -5,35 +5,23 @@
 # left, on the first pass's own extraction, and routes its few changed
 # nets alone. SHG_ECO_OUTPUT names the database written, SHG_ECO_STEM the
 # reports and parasitics.
+#
+# The detailed route and the final report run in sessions of their own
+# (SHG_ECO_PHASE route or report, below): after a stop on a pin without an
+# access point the router kept its marker count within the session, and
+# every later route in it, incremental or full, ended on the same 1,859
+# markers although the wiring had none (run 93, second pass).
 set eco_input $::env(SHG_ECO_INPUT)
 set eco_stem $::env(SHG_ECO_STEM)
-
-# PARASITICS
-# Extraction orders every wire again and drops the routed patches (all
-# 39,121 on the lane), after which the router's first pass counted 331,720
-# markers. The routed top is therefore extracted in a session of its own,
-# and this session extracts only after its database is written.
-set routed_spef $::env(OBJECTS_DIR)/${eco_stem}_routed.spef
-set extraction $::env(OBJECTS_DIR)/${eco_stem}_extract.tcl
+set eco_phase repair
+if { [info exists ::env(SHG_ECO_PHASE)] } {
+  set eco_phase $::env(SHG_ECO_PHASE)
+}
+set eco_script [file normalize [info script]]
 set flat_names $::env(SHG_FLOW_DIR)/scripts/top_flat_names.tcl
-set file [open $extraction w]
-puts $file "source \$::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input.odb $eco_input.sdc
-source $flat_names
-shg_flat_clone_names \[ord::get_db_block\]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file \$::env(RCX_RULES)
-write_spef $routed_spef"
-close $file
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $extraction >@ stdout 2>@ stderr
+set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
+set route_status $::env(OBJECTS_DIR)/${eco_stem}_route.status
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input.odb $eco_input.sdc
-source $flat_names
-shg_flat_clone_names [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
 proc eco_read_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -58,6 +46,189 @@ proc eco_figures { } {
   return $figures
 }
 
+proc eco_route_arguments { } {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  return $arguments
+}
+
+# Runs this script again in a session of its own for one phase, with the
+# environment given as name value pairs.
+proc eco_session { phase args } {
+  global eco_script
+  set saved {}
+  foreach { name value } [list SHG_ECO_PHASE $phase {*}$args] {
+    if { [info exists ::env($name)] } {
+      lappend saved [list $name 1 $::env($name)]
+    } else {
+      lappend saved [list $name 0 {}]
+    }
+    set ::env($name) $value
+  }
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+  } message]
+  foreach entry $saved {
+    lassign $entry name existed value
+    if { $existed } {
+      set ::env($name) $value
+    } else {
+      unset ::env($name)
+    }
+  }
+  if { $failed } {
+    utl::error FLW 1045 "The ECO's $phase session failed: $message"
+  }
+}
+
+# ROUTE SESSION
+# One detailed route of the database that the repair session wrote after
+# global routing (SHG_ECO_ROUTE_INPUT), in the mode given. A full route
+# takes off the wiring of every signal net first and works from the global
+# routes; the clock nets that the repair did not touch keep their wiring.
+# After a stop on a pin without an access point, the nets of those pins and
+# of the first pass's markers are cleared and the database is written for
+# the next session to route again. A route that ends routed, and in the
+# incremental mode without a marker, gets its fill and is written.
+# The status file holds: outcome (done, retry, stopped or unrouted),
+# markers, nets cleared.
+if { $eco_phase == "route" } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(SHG_ECO_ROUTE_INPUT).odb $::env(SHG_ECO_OUTPUT).sdc
+  set block [ord::get_db_block]
+  set mode $::env(SHG_ECO_ROUTE_MODE)
+  set_thread_count $::env(NUM_CORES)
+  set cleared 0
+  set arguments [eco_route_arguments]
+  if { $mode == "full" } {
+    set clock_kept 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
+      }
+      if { [$net getSigType] == "CLOCK" } {
+        incr clock_kept
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 1005 "Wiring of $cleared signal nets taken off, $clock_kept clock nets kept;\
+      detailed routing from the global routes."
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    set step 5
+  } else {
+    lappend arguments -droute_end_iter $::env(SHG_ECO_INCREMENTAL_PASSES)
+    set step 1
+  }
+  file delete {*}[glob -nocomplain $drc_report-*.rpt]
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -drc_report_iter_step $step -verbose 1 {*}$arguments
+  } message]
+  set output [utl::teeStringEnd]
+  set status [open $route_status w]
+  if { $failed } {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if { $mode == "full" || $pins == {} } {
+      puts $status "stopped 0 0"
+      close $status
+      utl::warn FLW 1042 "Detailed routing stopped: $message"
+      exit
+    }
+    set nets {}
+    foreach { match pin } $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    }
+    if { [file exists $drc_report-1.rpt] } {
+      set file [open $drc_report-1.rpt]
+      foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
+        lappend nets [$block findNet $name]
+      }
+      close $file
+    }
+    foreach net [lsort -unique $nets] {
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    write_db $::env(RESULTS_DIR)/${eco_stem}_retry.odb
+    puts $status "retry 0 $cleared"
+    close $status
+    utl::warn FLW 1043 "Detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access point;\
+      $cleared nets cleared for the next route."
+    exit
+  }
+  set markers [drt::detailed_route_num_drvs]
+  if { ![design_is_routed] } {
+    puts $status "unrouted $markers $cleared"
+    close $status
+    exit
+  }
+  if { $mode == "incremental" && $markers > 0 } {
+    puts $status "done $markers $cleared"
+    close $status
+    exit
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).odb
+  puts $status "done $markers $cleared"
+  close $status
+  exit
+}
+
+# REPORT SESSION
+# The routed and filled database is extracted and timed in a session of its
+# own, and its figures are written for the repair session's report.
+if { $eco_phase == "report" } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(SHG_ECO_OUTPUT).odb $::env(SHG_ECO_OUTPUT).sdc
+  source $flat_names
+  shg_flat_clone_names [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/${eco_stem}.spef
+  eco_read_parasitics $::env(OBJECTS_DIR)/${eco_stem}.spef
+  set file [open $::env(OBJECTS_DIR)/${eco_stem}_figures.txt w]
+  puts $file [eco_figures]
+  close $file
+  exit
+}
+
+# PARASITICS
+# Extraction orders every wire again and drops the routed patches (all
+# 39,121 on the lane), after which the router's first pass counted 331,720
+# markers. The routed top is therefore extracted in a session of its own,
+# and so is the repaired one, once it is routed (REPORT SESSION).
+set routed_spef $::env(OBJECTS_DIR)/${eco_stem}_routed.spef
+set extraction $::env(OBJECTS_DIR)/${eco_stem}_extract.tcl
+set file [open $extraction w]
+puts $file "source \$::env(SCRIPTS_DIR)/load.tcl
+load_design $eco_input.odb $eco_input.sdc
+source $flat_names
+shg_flat_clone_names \[ord::get_db_block\]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file \$::env(RCX_RULES)
+write_spef $routed_spef"
+close $file
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $extraction >@ stdout 2>@ stderr
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $eco_input.odb $eco_input.sdc
+source $flat_names
+shg_flat_clone_names [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 eco_read_parasitics $routed_spef
 set before [eco_figures]
 
@@ -149,6 +320,132 @@ foreach net [$block getNets] {
   }
 }
 
+# LONG LEAF NETS
+# The tree stage moves the clock buffers of the strip's lowest 50 um to
+# 50 um above the lanes (top_post_cts.tcl), leaf buffers too, and global
+# routing gives leaf nets the signal layers, so the leaves that reach back
+# down to their registers ran on M2 and M3 beside the lanes' pins: on run
+# 93, 953 register clock pins saw more than 60 ps of slew at TT (151.6 ps
+# at most), all on the 126 leaf nets whose buffer stands more than 30 um
+# from a register. A leaf net that reaches further than SHG_ECO_LEAF_REACH
+# (um) from its buffer to a register, and whose registers see more than
+# SHG_ECO_LEAF_SLEW (ps) of clock slew at the slow corner, gets a leaf
+# buffer beside each group of its registers within SHG_ECO_LEAF_SPAN (um).
+# The old leaf then drives buffers only and is routed as an upper clock
+# net, on M4 and above. The registers gain a stage but lose the long wire:
+# on run 93 a leaf buffer took 27 ps at SS and the wire of a leaf over
+# 50 um another 18 to 26 ps on average, so only the slow leaves change.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster $::env(SHG_ECO_LEAF_BUFFER)]
+if { $leaf_master == "NULL" } {
+  utl::error FLW 1049 "No master $::env(SHG_ECO_LEAF_BUFFER) for the leaf buffers."
+}
+set leaf_reach [expr { $::env(SHG_ECO_LEAF_REACH) * $dbu }]
+set leaf_span [expr { $::env(SHG_ECO_LEAF_SPAN) * $dbu }]
+set long_leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set registers {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [[$iterm getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [$master getName]] } {
+      lappend registers $iterm
+      continue
+    }
+    # The tree's dummy loads (clkload, an inverter with its output open)
+    # stay on the net.
+    set open 1
+    foreach other [[$iterm getInst] getITerms] {
+      if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+        set open 0
+      }
+    }
+    if { !$open } {
+      set leaf 0
+      break
+    }
+  }
+  if { !$leaf || $driver == "" || $registers == {}
+       || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr { max($reach, abs($x - $driver_x) + abs($y - $driver_y)) }]
+  }
+  if { $reach <= $leaf_reach } {
+    continue
+  }
+  set slew 0
+  foreach iterm $registers {
+    set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 1018 "No clock pin of [[$iterm getInst] getName] in the timer."
+    }
+    set slew [expr { max($slew, [get_property $pin slew_max]) }]
+  }
+  if { $slew > $::env(SHG_ECO_LEAF_SLEW) } {
+    lappend long_leaves [list $net $registers $reach $slew]
+  }
+}
+set leaf_buffers 0
+foreach entry $long_leaves {
+  lassign $entry net registers reach slew
+  set points {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set groups {}
+  set group {}
+  foreach point [lsort -integer -index 0 $points] {
+    lassign $point x y
+    if { $group != {} } {
+      set xs [lmap p [concat $group [list $point]] { lindex $p 0 }]
+      set ys [lmap p [concat $group [list $point]] { lindex $p 1 }]
+      if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $leaf_span
+           || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $leaf_span } {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $point
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr { round([tcl::mathop::+ {*}[lmap p $group { lindex $p 0 }]] / double([llength $group])) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / double([llength $group])) }]
+    set buffer [odb::dbInst_create $block $leaf_master shg_leaf_buffer_$leaf_buffers]
+    $buffer setLocation [expr { $x - [$leaf_master getWidth] / 2 }] [expr { $y - [$leaf_master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block shg_leaf_net_$leaf_buffers]
+    $leaf setSigType CLOCK
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    incr leaf_buffers
+  }
+  utl::info FLW 1019 "[$net getName]: [llength $registers] registers up to\
+    [format %.1f [expr { $reach / $dbu }]] um from the buffer, clock slew up to [format %.1f $slew] ps,\
+    now behind [llength $groups] leaf buffers."
+}
+utl::info FLW 1020 "[llength $long_leaves] long leaf nets, $leaf_buffers leaf buffers added."
+eco_count leaves
+
 repair_design -slew_margin $::env(SHG_ECO_SLEW_MARGIN) -cap_margin $::env(SHG_ECO_CAP_MARGIN) \
   -verbose
 eco_count slew
@@ -214,13 +511,14 @@ repair_design -slew_margin $::env(SHG_ECO_SLEW_MARGIN) -cap_margin $::env(SHG_EC
 eco_count recheck
 
 # PLACEMENT
-# Cells that the repair left alone are locked, so only new and resized
-# cells move.
+# Cells that the repair left alone are locked, so only new, resized and
+# moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $routed_masters $name]
-       && [dict get $routed_masters $name] == [[$inst getMaster] getName] } {
+       && [dict get $routed_masters $name] == [[$inst getMaster] getName]
+       && [dict get $routed_places $name] == [$inst getLocation] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -295,110 +593,69 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # taken off and the router works from the global routes, as in the flow's
 # own detailed route. Placement, the lanes, the pins and the grid stay, and
 # so does the wiring of every clock net that the ECO did not touch.
-set_thread_count $::env(NUM_CORES)
-proc eco_route_arguments { } {
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  return $arguments
+# The global routes are written with the SDC, and each route runs in a
+# session of its own (ROUTE SESSION above).
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).sdc
+write_db $::env(RESULTS_DIR)/${eco_stem}_global.odb
+proc eco_route { input mode } {
+  global route_status
+  file delete $route_status
+  eco_session route SHG_ECO_ROUTE_INPUT $input SHG_ECO_ROUTE_MODE $mode
+  if { ![file exists $route_status] } {
+    utl::error FLW 1046 "The route session wrote no status."
+  }
+  set file [open $route_status]
+  set line [string trim [read $file]]
+  close $file
+  if { ![regexp {^(done|retry|stopped|unrouted) (\d+) (\d+)$} $line -> outcome markers cleared] } {
+    utl::error FLW 1047 "Unreadable route status: $line"
+  }
+  return [list $outcome $markers $cleared]
 }
-set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
 set route_mode full
 set attempts 0
 set cleared 0
+set routed 0
+file delete $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).odb
 if { [dict size $touched] <= $::env(SHG_ECO_INCREMENTAL_NETS) } {
   set route_mode incremental
   utl::info FLW 1041 "[dict size $touched] changed nets routed alone around the kept wiring."
-  for { set attempt 1 } { 1 } { incr attempt } {
+  set input ${eco_stem}_global
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
     set attempts $attempt
-    file delete {*}[glob -nocomplain $drc_report-*.rpt]
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-        -droute_end_iter $::env(SHG_ECO_INCREMENTAL_PASSES) {*}[eco_route_arguments]
-    } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if { $attempt == 3 || $pins == {} } {
-      utl::warn FLW 1042 "Routing the changed nets alone stopped: $message"
-      set route_mode full
-      break
-    }
-    set nets {}
-    foreach { match pin } $pins {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    }
-    if { [file exists $drc_report-1.rpt] } {
-      set file [open $drc_report-1.rpt]
-      foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
-        lappend nets [$block findNet $name]
-      }
-      close $file
-    }
-    set more 0
-    foreach net [lsort -unique $nets] {
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr more
-      }
-    }
+    lassign [eco_route $input incremental] outcome markers more
     incr cleared $more
-    utl::warn FLW 1043 "Detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access point;\
-      routing again with $more more nets cleared."
+    if { $outcome == "retry" } {
+      set input ${eco_stem}_retry
+      continue
+    }
+    if { $outcome == "done" && $markers == 0 } {
+      set routed 1
+    } else {
+      utl::warn FLW 1044 "Routing the changed nets alone ended $outcome with $markers markers."
+    }
+    break
   }
-  if { $route_mode == "incremental" && (![design_is_routed] || [drt::detailed_route_num_drvs] > 0) } {
-    utl::warn FLW 1044 "Routing the changed nets alone left [drt::detailed_route_num_drvs] markers."
+  if { !$routed } {
     set route_mode full
   }
 }
-if { $route_mode == "full" } {
-  set cleared 0
-  set clock_kept 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    if { [$net getSigType] == "CLOCK" } {
-      incr clock_kept
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  utl::info FLW 1005 "Wiring of $cleared signal nets taken off, $clock_kept clock nets kept;\
-    detailed routing from the global routes."
-  set arguments [eco_route_arguments]
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  file delete {*}[glob -nocomplain $drc_report-*.rpt]
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$arguments
+if { !$routed } {
   incr attempts
+  lassign [eco_route ${eco_stem}_global full] outcome markers cleared
+  if { $outcome != "done" } {
+    utl::error FLW 1006 "The ECO's detailed route ended $outcome."
+  }
 }
-if { ![design_is_routed] } {
-  utl::error FLW 1006 "The ECO left unrouted nets."
+if { ![file exists $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).odb] } {
+  utl::error FLW 1048 "The route session wrote no database."
 }
-set markers [drt::detailed_route_num_drvs]
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(SHG_ECO_OUTPUT).sdc
 
 # REPORT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/${eco_stem}.spef
-eco_read_parasitics $::env(OBJECTS_DIR)/${eco_stem}.spef
-set after [eco_figures]
+eco_session report
+set file [open $::env(OBJECTS_DIR)/${eco_stem}_figures.txt]
+set after [read $file]
+close $file
 set report [open $::env(REPORTS_DIR)/${eco_stem}.rpt w]
 puts $report "cells added        $added ([join [lmap {step count} $counts { format "%s %d" $step $count }] {, }])"
 puts $report "added by master    [join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] { format "%s %d" $master $count }] {, }]"

@@ -21,3 +21,14 @@ export SHG_ECO_TRIM_DELAYS = slow 50 fast 25
 # 8,521.
 export SHG_ECO_INCREMENTAL_NETS = 2000
 export SHG_ECO_INCREMENTAL_PASSES = 20
+# Leaf nets that reach further than this (um) from their buffer to a
+# register, with more clock slew than this (ps, at the slow corner) at a
+# register, get a leaf buffer beside each group of their registers within
+# the span (um) (top_eco.tcl, LONG LEAF NETS). On run 93 every register
+# clock pin over 60 ps at TT hung on a leaf reaching more than 30 um and
+# over 62 ps at SS; every leaf at 50 ps or less at SS stood at 47.5 ps or
+# less at TT. The tree stage clusters 8 registers within 20 um.
+export SHG_ECO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export SHG_ECO_LEAF_REACH = 30
+export SHG_ECO_LEAF_SLEW = 50
+export SHG_ECO_LEAF_SPAN = 20
