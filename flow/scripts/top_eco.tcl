@@ -143,7 +143,12 @@ if { $eco_phase == "route" } {
     set nets {}
     foreach { match pin } $pins {
       regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      lappend nets [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" || [$inst findITerm $term_name] == "NULL" } {
+        utl::warn FLW 1025 "No pin $pin in the database."
+        continue
+      }
+      lappend nets [[$inst findITerm $term_name] getNet]
     }
     if { [file exists $drc_report-1.rpt] } {
       set file [open $drc_report-1.rpt]
@@ -399,6 +404,7 @@ foreach net [$block getNets] {
   }
 }
 set leaf_buffers 0
+set leaf_index 0
 foreach entry $long_leaves {
   lassign $entry net registers reach slew
   set points {}
@@ -425,10 +431,18 @@ foreach entry $long_leaves {
   foreach group $groups {
     set x [expr { round([tcl::mathop::+ {*}[lmap p $group { lindex $p 0 }]] / double([llength $group])) }]
     set y [expr { round([tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / double([llength $group])) }]
-    set buffer [odb::dbInst_create $block $leaf_master shg_leaf_buffer_$leaf_buffers]
+    # A later pass numbers its leaf buffers on from the earlier pass's.
+    while { [$block findInst shg_leaf_buffer_$leaf_index] != "NULL"
+            || [$block findNet shg_leaf_net_$leaf_index] != "NULL" } {
+      incr leaf_index
+    }
+    set buffer [odb::dbInst_create $block $leaf_master shg_leaf_buffer_$leaf_index]
+    set leaf [odb::dbNet_create $block shg_leaf_net_$leaf_index]
+    if { $buffer == "NULL" || $leaf == "NULL" } {
+      utl::error FLW 1004 "Cannot create leaf buffer shg_leaf_buffer_$leaf_index."
+    }
     $buffer setLocation [expr { $x - [$leaf_master getWidth] / 2 }] [expr { $y - [$leaf_master getHeight] / 2 }]
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block shg_leaf_net_$leaf_buffers]
     $leaf setSigType CLOCK
     foreach point $group {
       set iterm [lindex $point 2]
