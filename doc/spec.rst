@@ -370,6 +370,6 @@ The ECO swaps the banned cells, repairs slew, capacitance, setup and hold on the
 
 The new wiring changes the coupling of every net, the clock nets included, so the hold repair before the route, on Steiner estimates, did not hold after it: the lane missed hold by 1.8 ps at FF on a scan path (run 56, ``runs/kit_eco_clock.rst``). A second stage (``flow/scripts/kit_eco_hold.tcl``, ``6_2_kit_hold``) therefore reads the routed ECO's own parasitics, which the first stage extracts with the scaled rules once its database is written, repairs hold with the same margins and setup guarded, legalizes the new cells with every other cell locked, and routes only the changed nets, around the kept wiring, before fill. On a few nets that route converges, unlike the ECO's thousands; where the router meets a pin without an access point (DRT-1231), the net is cleared and routed again, as in the lane's repair ECO. On the lane it added 7 buffers, rerouted 15 nets, took hold at FF from -1.8 to +5.7 ps with setup unchanged, and the ECO'd lane signs off (runs 60 and 61, ``runs/kit_eco_hold.rst``).
 
-At the top the route of every signal net moves setup as well as hold: the top's own repair ECO lost 88 ps of setup at SS on one path whose buffer its setup repair had taken out on estimates (run 71). The top therefore repairs in two passes of one script (``flow/scripts/top_eco.tcl``), in the frozen flow (``6_1_eco``, then ``6_1_eco2``) and in the kit ECO (``6_2_kit_hold``, with the banned cells on the flow's dont-use list): each pass reads its input's own extraction, repairs slew, setup (keeping every buffer) and hold, then slew once more, and routes its changed nets alone around the kept wiring where there are at most 2,000 of them, otherwise every signal net from the global routes (run 73, ``runs/top_eco_passes.rst``).
+At the top the route of every signal net moves setup as well as hold: the top's own repair ECO lost 88 ps of setup at SS on one path whose buffer its setup repair had taken out on estimates (run 71). The top therefore repairs in two passes of one script (``flow/scripts/top_eco.tcl``), in the frozen flow (``6_1_eco``, then ``6_1_eco2``) and in the kit ECO (``6_2_kit_hold``, with the banned cells on the flow's dont-use list): each pass reads its input's own extraction, repairs slew, setup (keeping every buffer) and hold, then slew once more, and routes its changed nets alone around the kept wiring where there are at most 2,000 of them, otherwise every signal net from the global routes (run 73, ``runs/top_eco_passes.rst``). Before the repair, each leaf clock net that reaches more than 30 um from its buffer to a register, with more than 50 ps of clock slew at a register at SS, gets a leaf buffer beside each group of its registers within 20 um, so that the old leaf is routed as an upper clock net on M4 and above (run 101, ``runs/rtl_repair.rst``). Each detailed route and the final extraction run in a session of their own, since a route stopped on a pin without an access point left its marker count to every later route in the same session (run 93).
 
 The project's own netlist checks run again on the ECO'd levels (``make eco-netlist-checks``): flat timing of the ECO'd top with eight copies of the ECO'd lane, scan shift through every chain of both, and the four-state reset check on the gate-level netlists with the kit's cell models. In a netlist the reset check holds ``scan_en`` at 0, since scan enable selects every flop's scan input and is not part of the reset sequence. It also reads ``scan_out`` as data, because each chain ends on a flop without reset, which the RTL's ``scan_out`` does not have.

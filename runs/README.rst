@@ -1007,3 +1007,43 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - 0 leaf nets with their buffer over 30 um from their registers (123 in runs 91 to 99); on global routes port registers spread 106 ps (27 ps in run 91), 226 late registers (129); not kept
      - ``rtl_repair.rst``
+   * - 101
+     - shg_top
+     - ``make top-final TOP_THREADS=12`` on run 92 with leaf buffers in the ECO and routes in sessions of their own (commits 9e101b8, 3bdb987)
+     - -35.6 at SS
+     - 
+     - +4.3 at FF
+     - 
+     - 0 markers in both passes
+     - 354 leaf buffers on 314 leaves; second pass routed its 906 changed nets alone after one stop on a pin without an access point
+     - ``rtl_repair.rst``
+   * - 102
+     - shg_top
+     - ``make top-signoff SIGNOFF_JOBS=12`` on run 101
+     - -35.6 at SS, 4 endpoints
+     - -0.070 ns
+     - +3.5 at FF
+     - 
+     - routing and DRC pass
+     - SIGNOFF FAIL: clocks on its pending row alone (clock slew 48.0 ps at TT, port skew 36.8 ps at most); open: slack
+     - ``rtl_repair.rst``
+   * - 103
+     - shg_top
+     - ``make top-targets``, ``scan-shift-top``, ``reset-xcheck``, ``flat-timing``, ``handoff-top``, ``kit-update`` on run 101
+     - -35.6 at SS, flat
+     - 
+     - -4.7 at FF, flat
+     - 
+     - 
+     - targets, scan shift and the reset check pass; SLVT 16.1% of 58,431 cells; 362 banned cells
+     - ``rtl_repair.rst``
+   * - 104
+     - shg_top
+     - ``make top-signoff SIGNOFF_JOBS=12`` on run 101 with the pending row ``shg_top:clocks`` removed
+     - -35.6 at SS, 4 endpoints
+     - -0.070 ns
+     - +3.5 at FF
+     - 
+     - routing and DRC pass
+     - SIGNOFF OPEN: slack; every other check passes, the clocks included (clock slew 48.0 ps at TT)
+     - ``rtl_repair.rst``
