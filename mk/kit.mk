@@ -104,6 +104,7 @@ KIT_TOP_HOLD_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_TOP_RESULTS)/6_
 # frozen flow (top_eco_last.tcl), with the banned cells kept out too.
 KIT_TOP_LAST_INPUTS = $(KIT_TOP_CONFIG) "{KIT ECO}" -stamp $(KIT_TOP_RESULTS)/6_2_kit_hold.hash \
   -file $(KIT_SCRIPTS)/top_eco_last.tcl -file $(KIT_SCRIPTS)/top_eco.tcl -file $(KIT_SCRIPTS)/hold_trim.tcl \
+  -file $(KIT_SCRIPTS)/port_registers.tcl \
   -file $(KIT_SCRIPTS)/top_flat_names.tcl -file $(TOP_SDC) -file $(FLOW_ROOT)/flow/shg_top/eco.mk \
   -stamp $(KIT_DIR)/kit.hash -text 'last 6_2_kit_hold 6_1_fill'
 KIT_BANNED = $(shell cut -d' ' -f1 $(KIT_DIR)/cell_swaps.txt)

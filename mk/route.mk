@@ -104,6 +104,7 @@ TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING \
   -stamp $(TOP_RESULTS)/4_cts.hash -file $(LANE_SCRIPTS)/lane_route_layers.tcl \
   -file $(LANE_SCRIPTS)/top_pre_grt.tcl -file $(LANE_SCRIPTS)/top_channel_cells.tcl \
   -file $(LANE_SCRIPTS)/top_post_grt.tcl -file $(LANE_SCRIPTS)/top_clock_rehome.tcl \
+  -file $(LANE_SCRIPTS)/port_registers.tcl \
   -file $(LANE_SCRIPTS)/top_grt_repair.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl
 TOP_DRT_INPUTS = $(TOP_ROUTE_CONFIG) ROUTING -stamp $(TOP_RESULTS)/5_1_grt.hash
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) FINISHING \
@@ -150,6 +151,7 @@ TOP_ECO2_INPUTS = $(TOP_ECO_CONFIG) ECO -stamp $(TOP_RESULTS)/6_1_eco.hash \
   -text 'pass 6_1_eco 6_1_eco2'
 TOP_ECO3_INPUTS = $(TOP_ECO_CONFIG) "ECO LAST" -stamp $(TOP_RESULTS)/6_1_eco2.hash \
   -file $(LANE_SCRIPTS)/top_eco_last.tcl -file $(LANE_SCRIPTS)/top_eco.tcl -file $(LANE_SCRIPTS)/hold_trim.tcl \
+  -file $(LANE_SCRIPTS)/port_registers.tcl \
   -file $(LANE_SCRIPTS)/top_flat_names.tcl -file $(TOP_SDC) -text 'last 6_1_eco2 6_1_fill'
 
 .PHONY: top-eco

@@ -71,90 +71,8 @@ proc rehome_leaves { } {
   return $leaves
 }
 
-# Registers on port paths: those that an input other than the clocks, the
-# resets and the test ports reaches through logic, and those that reach an
-# output other than scan_out. Traced on the netlist, stopping at registers,
-# lanes and clock gates.
-proc rehome_is_stop { inst } {
-  return [regexp {^(DFF|SDF|ASYNC_DFF|DLL|DHL|ICG|shg_lane)} [[$inst getMaster] getName]]
-}
-
-proc rehome_port_registers { } {
-  set block [ord::get_db_block]
-  set registers {}
-  set seen {}
-  set nets {}
-  foreach port [$block getBTerms] {
-    set name [$port getName]
-    if { [$port getIoType] == "INPUT" && [$port getSigType] == "SIGNAL"
-         && ![regexp {^(scan_|test_mode|core_clk|fab_clk|.*rst_n)} $name] && [$port getNet] != "NULL" } {
-      lappend nets [$port getNet]
-    }
-  }
-  while { $nets != {} } {
-    set nets [lassign $nets net]
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [rehome_is_stop $inst] } {
-        set clock [$inst findITerm CLK]
-        if { $clock != "NULL" } {
-          dict set registers [$inst getName] $clock
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  set seen {}
-  set nets {}
-  foreach port [$block getBTerms] {
-    if { [$port getIoType] == "OUTPUT" && ![string match scan_* [$port getName]] && [$port getNet] != "NULL" } {
-      lappend nets [$port getNet]
-    }
-  }
-  while { $nets != {} } {
-    set nets [lassign $nets net]
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set inst [$driver getInst]
-    if { [rehome_is_stop $inst] } {
-      set clock [$inst findITerm CLK]
-      if { $clock != "NULL" } {
-        dict set registers [$inst getName] $clock
-      }
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "SIGNAL" } {
-        lappend nets [$input getNet]
-      }
-    }
-  }
-  set iterms {}
-  foreach iterm [dict values $registers] {
-    if { [$iterm getNet] != "NULL" && [rehome_is_register $iterm] } {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
-}
+# Registers on port paths (port_registers.tcl).
+source $::env(SHG_FLOW_DIR)/scripts/port_registers.tcl
 
 proc rehome_mean { iterms } {
   set sum 0.0
@@ -227,7 +145,7 @@ foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_p
   }
 }
 set rehome_port_iterms {}
-foreach iterm [rehome_port_registers] {
+foreach iterm [shg_port_registers] {
   if { [lsearch -exact $rehome_registers_all $iterm] >= 0 } {
     lappend rehome_port_iterms $iterm
   }

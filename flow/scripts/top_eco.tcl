@@ -287,6 +287,10 @@ est::set_parasitics_src placement
 # also drives nine leaf buffers, about 100 um from its driver, and saw a
 # clock slew of 167 ps at TT against 60 ps. Each register on a clock net
 # that also drives clock buffers moves to the output of the nearest of them.
+# The third stage's skew buffers (top_eco_last.tcl) stand on leaf nets
+# beside their registers and delay one register or clock gate each: they
+# count as loads of the leaf, not as buffers of the tree, so that the kit
+# ECO moves no register behind them.
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -300,7 +304,8 @@ foreach net [$block getNets] {
     set master [[$iterm getInst] getMaster]
     if { [[$iterm getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [$master getName]] } {
       lappend registers $iterm
-    } elseif { [string match BUF* [$master getName]] } {
+    } elseif { [string match BUF* [$master getName]]
+               && ![string match shg_skew_* [[$iterm getInst] getName]] } {
       lappend buffers [$iterm getInst]
     }
   }

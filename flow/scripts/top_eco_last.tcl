@@ -33,7 +33,33 @@
 # of the same cell with each clock buffer, so its hold stays as it was: on
 # run 105 two clock buffers beside lane 7's height_q[0] took 36.9 ps at FF
 # once routed, and its scan input, left to hold repair on estimates,
-# missed hold by 6.0 ps.
+# missed hold by 6.0 ps. Behind a clock gate the same holds for each scan
+# input where a chain enters the gate's registers from a register that
+# the gate does not clock: on run 108 nine such inputs behind the DMA's
+# two later gates, left to hold repair on estimates, missed hold by up to
+# 3.8 ps at FF. Those get matching buffers too; the scan inputs inside
+# the group keep their timing, since both ends move together.
+#
+# PORT REGISTERS AND LEAVES
+# Sign-off holds each register on a port path within 5% of the period
+# (45.45 ps) of the mean clock arrival of all registers, at every corner.
+# On run 108 a DMA register with two clock buffers stood 80.6 ps late at
+# SS, and at FF 123 port registers behind the DMA's two later gates were
+# out. A buffer is therefore kept only where every port register among
+# the sinks stays within SHG_ECO_LAST_PORT_WINDOW (ps) of the mean, taken
+# once at the start, at each corner loaded, or no further from it than
+# before. The leaf net that loses a clock pin to a buffer is routed again:
+# on run 108 one such leaf drove a register at 60.181 ps of clock slew at
+# TT against sign-off's 60, while every clock pin of run 102, on the same
+# second pass, stood at 48.0 ps or less. A leaf whose registers already see
+# more than SHG_ECO_LAST_LEAF_SLEW (ps, at the slow corner) keeps its pins,
+# and the stage reports the worst clock slew of the changed clock nets on
+# the new global routes.
+#
+# The registers whose clock pins the SDC's port budgets name as their
+# reference (the register nearest the mean) take no buffer, since that
+# would move every budget in this stage while sign-off, reading the SDC
+# again, picks another register.
 #
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival, which the SDC
@@ -58,6 +84,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input.odb $eco_input.sdc
 source $::env(SHG_FLOW_DIR)/scripts/top_flat_names.tcl
 source $::env(SHG_FLOW_DIR)/scripts/hold_trim.tcl
+source $::env(SHG_FLOW_DIR)/scripts/port_registers.tcl
 shg_flat_clone_names [ord::get_db_block]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,6 +101,42 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 est::set_parasitics_src placement
 set setup_margin $::env(SHG_ECO_LAST_SETUP_MARGIN)
 set hold_margin $::env(SHG_ECO_LAST_HOLD_MARGIN)
+set port_window $::env(SHG_ECO_LAST_PORT_WINDOW)
+set leaf_slew_limit $::env(SHG_ECO_LAST_LEAF_SLEW)
+
+# The mean clock arrival of core_clk's registers at each corner, as the
+# SDC's port budgets take it (the sign-off SDC helper's measure), in ps,
+# and core_clk's registers on port paths by instance.
+lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+if { [dict size $clock_means] != [llength $::env(CORNERS)] } {
+  utl::error FLW 1072 "Mean clock arrival found at [dict size $clock_means] corners, not at\
+    [llength $::env(CORNERS)]: $clock_means"
+}
+set clock_means [dict map {corner seconds} $clock_means { sta::time_sta_ui $seconds }]
+utl::info FLW 1073 "Mean register clock arrival:\
+  [join [lmap {corner mean} $clock_means { format "%s %.1f ps" $corner $mean }] {, }]."
+set clock_registers {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  dict set clock_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+set port_registers {}
+foreach iterm [shg_port_registers] {
+  if { [dict exists $clock_registers [[$iterm getInst] getName]] } {
+    dict set port_registers [[$iterm getInst] getName] 1
+  }
+}
+if { [dict size $port_registers] == 0 } {
+  utl::error FLW 1074 "No register on a port path found."
+}
+# The registers whose clock the port budgets count from (at_mean_arrival
+# in the SDC) keep their clock: a buffer there would move every budget.
+set reference_registers {}
+foreach key [array names ::clock_arrival::chosen] {
+  dict set reference_registers [[sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]] getName] 1
+}
+if { [dict size $reference_registers] == 0 } {
+  utl::error FLW 1081 "No reference register of the port budgets found."
+}
 
 # Worst slack in ps at an endpoint at the slow corner, read as
 # hold_trim_slack_through reads a report.
@@ -186,25 +249,101 @@ proc last_sinks { cell } {
   }
   return $sinks
 }
-# Data inputs or outputs of the sinks, scan enable included, with the scan
-# input where it gets matching buffers (one register) and without it
-# behind a clock gate, where hold repair mends the chain's ends (HOLD AND
-# SLEW).
+# The scan inputs where a chain enters the sinks from a register that is
+# not one of them, as odb terminals; they get matching buffers.
+proc last_entry_scan_pins { sinks } {
+  set names {}
+  foreach sink $sinks {
+    dict set names [[sta::sta_to_db_inst $sink] getName] 1
+  }
+  set entries {}
+  foreach sink $sinks {
+    set iterm [[sta::sta_to_db_inst $sink] findITerm SI]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || ![dict exists $names [[$driver getInst] getName]] } {
+      lappend entries $iterm
+    }
+  }
+  return $entries
+}
+# Data inputs or outputs of the sinks, scan enable included, and of the
+# scan inputs only those where a chain enters the sinks.
 proc last_sink_pins { sinks direction } {
-  set skip {CLK}
-  if { [llength $sinks] > 1 } {
-    lappend skip SI
+  set entries {}
+  foreach iterm [last_entry_scan_pins $sinks] {
+    dict set entries [[$iterm getInst] getName] 1
   }
   set pins {}
   foreach sink $sinks {
+    set name [[sta::sta_to_db_inst $sink] getName]
     foreach pin [get_pins -of_objects $sink -filter "direction == $direction"] {
-      if { [get_property $pin lib_pin_name] ni $skip
+      set lib_pin [get_property $pin lib_pin_name]
+      if { $lib_pin != "CLK" && ($lib_pin != "SI" || [dict exists $entries $name])
            && [get_nets -quiet -of_objects $pin] != {} } {
         lappend pins $pin
       }
     }
   }
   return $pins
+}
+# How far each port register among the sinks stands from the mean clock
+# arrival at each corner, in ps: {instance {corner ps}}.
+proc last_port_offsets { sinks } {
+  global port_registers clock_means clock_name
+  set offsets {}
+  foreach sink $sinks {
+    set name [[sta::sta_to_db_inst $sink] getName]
+    if { ![dict exists $port_registers $name] } {
+      continue
+    }
+    set pin [get_pins -of_objects $sink -filter "lib_pin_name == CLK"]
+    # The property brings the arrivals at the pin up to date.
+    get_property $pin arrival_max_rise
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $arrivals $clock_name] } {
+      utl::error FLW 1075 "No arrival of $clock_name at [get_full_name $pin]."
+    }
+    dict for {corner mean} $clock_means {
+      if { ![dict exists $arrivals $clock_name $corner] } {
+        utl::error FLW 1076 "No arrival at $corner at [get_full_name $pin]."
+      }
+      set arrival [sta::time_sta_ui [dict get $arrivals $clock_name $corner]]
+      dict set offsets $name $corner [expr { abs($arrival - $mean) }]
+    }
+  }
+  return $offsets
+}
+# The worst port offset after a change that leaves the window, where it
+# is also further out than before; "" when none does.
+proc last_port_breach { before after } {
+  global port_window
+  set breach ""
+  dict for {name corners} $after {
+    dict for {corner offset} $corners {
+      if { $offset > $port_window && $offset > [dict get $before $name $corner] + 0.05
+           && ($breach == "" || $offset > [lindex $breach 2]) } {
+        set breach [list $name $corner $offset]
+      }
+    }
+  }
+  return $breach
+}
+# The worst clock slew at the registers of the net on a clock pin (ps).
+proc last_leaf_slew { iterm } {
+  set worst 0.0
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isInputSignal] && [[$other getMTerm] getName] == "CLK" } {
+      set pin [get_pins -quiet "[[$other getInst] getName]/CLK"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 1080 "No clock pin of [[$other getInst] getName] in the timer."
+      }
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
 }
 
 # A buffer of the skew cell beside the instance, put ahead of one of its
@@ -213,6 +352,12 @@ proc last_sink_pins { sinks direction } {
 proc last_insert { inst iterm kind } {
   global block skew_master skew_index
   set old [$iterm getNet]
+  # The kit ECO's third stage numbers on from the frozen flow's buffers.
+  incr skew_index
+  while { [$block findInst shg_skew_${kind}_buffer_$skew_index] != "NULL"
+          || [$block findNet shg_skew_${kind}_net_$skew_index] != "NULL" } {
+    incr skew_index
+  }
   set buffer [odb::dbInst_create $block $skew_master shg_skew_${kind}_buffer_$skew_index]
   set net [odb::dbNet_create $block shg_skew_${kind}_net_$skew_index]
   if { $buffer == "NULL" || $net == "NULL" } {
@@ -267,6 +412,28 @@ foreach entry $endpoints_before {
   if { $inputs == {} || $outputs == {} } {
     utl::error FLW 1064 "$inst_name: no data input or output behind its clock pin."
   }
+  set reference ""
+  foreach sink $sinks {
+    if { [dict exists $reference_registers [[sta::sta_to_db_inst $sink] getName]] } {
+      set reference [get_full_name $sink]
+    }
+  }
+  if { $reference != "" } {
+    utl::info FLW 1082 "$inst_name: $reference is a reference register of the port budgets; left to setup repair."
+    lappend skew_report [format "%s: no clock buffer (%s is a reference of the port budgets), setup %.1f ps" \
+      [get_full_name $data_pin] $reference $routed_slack]
+    continue
+  }
+  set leaf_slew [last_leaf_slew $clock_pin]
+  if { $leaf_slew > $leaf_slew_limit } {
+    utl::info FLW 1077 "$inst_name: its leaf [[$clock_pin getNet] getName] already sees\
+      [format %.1f $leaf_slew] ps of clock slew; left to setup repair."
+    lappend skew_report [format "%s: no clock buffer (leaf slew %.1f ps), setup %.1f ps" \
+      [get_full_name $data_pin] $leaf_slew $routed_slack]
+    continue
+  }
+  set entry_scan [last_entry_scan_pins $sinks]
+  set offsets_before [last_port_offsets $sinks]
   set stages 0
   set gate_master ""
   if { ![last_is_register $cell] } {
@@ -278,25 +445,26 @@ foreach entry $endpoints_before {
   set launch [last_slack $outputs max]
   while { $stages < $::env(SHG_ECO_SKEW_STAGES) && $slack < $setup_margin } {
     set worst [expr { min($slack, $launch) }]
-    incr skew_index
     set inserted [list [last_insert $inst $clock_pin clock]]
-    set scan_pin [$inst findITerm SI]
-    if { [llength $sinks] == 1 && $scan_pin != "NULL" && [$scan_pin getNet] != "NULL" } {
-      lappend inserted [last_insert $inst $scan_pin scan]
+    foreach iterm $entry_scan {
+      lappend inserted [last_insert [$iterm getInst] $iterm scan]
     }
     sta::delays_invalid
     set next_slack [last_endpoint_slack $data_pin]
     set next_launch [last_slack $outputs max]
     set hold [last_slack $inputs min]
-    if { min($next_slack, $next_launch) <= $worst || $hold < $hold_margin } {
-      # Undone: the sinks' own paths cannot give up that much.
-      foreach entry $inserted {
+    set breach [last_port_breach $offsets_before [last_port_offsets $sinks]]
+    if { min($next_slack, $next_launch) <= $worst || $hold < $hold_margin || $breach != "" } {
+      # Undone: the sinks' own paths cannot give up that much, or a port
+      # register would leave the window.
+      foreach entry [lreverse $inserted] {
         last_remove {*}$entry
       }
       sta::delays_invalid
       utl::info FLW 1054 "$inst_name: no further skew buffer; with one, setup [format %.1f $next_slack] ps,\
         the paths from its [llength $sinks] registers [format %.1f $next_launch] ps, hold at their inputs\
-        [format %.1f $hold] ps."
+        [format %.1f $hold] ps[expr { $breach == "" ? "" : [format ", port register %s %.1f ps from the mean at %s" \
+        [lindex $breach 0] [lindex $breach 2] [lindex $breach 1]] }]."
       break
     }
     set slack $next_slack
@@ -309,10 +477,16 @@ foreach entry $endpoints_before {
     sta::delays_invalid
   }
   set after [last_endpoint_slack $data_pin]
-  lappend skew_report [format "%s: %d clock buffers for %d registers%s, setup %.1f -> %.1f ps" \
+  set offsets [last_port_offsets $sinks]
+  set offset_text ""
+  if { [dict size $offsets] > 0 } {
+    set offset_text [format ", %d port registers up to %.1f ps from the mean" [dict size $offsets] \
+      [tcl::mathfunc::max {*}[concat {*}[lmap {name corners} $offsets { dict values $corners }]]]]
+  }
+  lappend skew_report [format "%s: %d clock buffers for %d registers%s, %d scan-input buffers each%s, setup %.1f -> %.1f ps" \
     [get_full_name $data_pin] $stages [llength $sinks] \
     [expr { $gate_master != "" && $stages > 0 ? " as $::env(SHG_ECO_SKEW_GATE)" : "" }] \
-    $routed_slack $after]
+    [expr { $stages > 0 ? [llength $entry_scan] : 0 }] $offset_text $routed_slack $after]
   utl::info FLW 1055 "[lindex $skew_report end]."
 }
 
@@ -397,6 +571,36 @@ foreach {layer adjustment} $::env(SHG_LAYER_ADJUSTMENTS) {
 }
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_stem}.rpt
 
+# The changed clock nets' worst clock slew at a register on the new global
+# routes, for the report (ps, the worse corner).
+estimate_parasitics -global_routing
+set clock_nets 0
+set clock_slew 0.0
+set clock_slew_pin ""
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 1078 "No clock pin of [[$iterm getInst] getName] in the timer."
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $clock_slew } {
+        set clock_slew $slew
+        set clock_slew_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+set clock_slew_text [format "%d changed clock nets, worst clock slew %.1f ps%s on global routes" \
+  $clock_nets $clock_slew [expr { $clock_slew_pin == "" ? "" : " at $clock_slew_pin" }]]
+utl::info FLW 1079 "$clock_slew_text."
+
 # DETAILED ROUTE
 # The changed nets are routed alone around the kept wiring in top_eco.tcl's
 # route session, at most three times after stops on pins without an access
@@ -462,6 +666,7 @@ puts $report "skew buffers       $skew_buffers"
 puts $report "cells resized      $resized"
 puts $report "cells moved        $moved"
 puts $report "nets changed       [dict size $touched]"
+puts $report "clock nets         $clock_slew_text"
 puts $report "route              incremental, $attempt attempts, $cleared nets cleared"
 puts $report "router markers     $markers"
 puts $report ""

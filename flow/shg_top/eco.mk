@@ -48,3 +48,14 @@ export SHG_ECO_SKEW_GATE = ICGx2_ASAP7_75t_L
 export SHG_ECO_SKEW_STAGES = 6
 export SHG_ECO_LAST_SETUP_MARGIN = 10
 export SHG_ECO_LAST_HOLD_MARGIN = 6
+# A buffer also stays only where each register on a port path among those
+# behind it stays within this window (ps) of the mean clock arrival at each
+# corner loaded, or no further out than before: sign-off's 45.45 ps (5% of
+# the period) less 5 ps for the routes of the changed nets and for the
+# typical corner, which the stage does not load. A leaf whose registers see
+# more than this clock slew (ps, at the slow corner) on the second pass's
+# extraction keeps its pins, since the leaf is routed again: on run 108 a
+# changed leaf reached 60.181 ps at TT, while the same second pass had
+# every clock pin at 48.0 ps or less at TT (run 102).
+export SHG_ECO_LAST_PORT_WINDOW = 40
+export SHG_ECO_LAST_LEAF_SLEW = 45
