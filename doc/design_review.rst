@@ -246,7 +246,7 @@ The crossbar's credit loop was longer than its 16 credits on links over two or t
    * - DR-35
      - The credit path from one lane's credit register through the strip's select into another lane's write-back register crosses two lane boundaries in one cycle, and the lanes' 50% budgets on both pins leave no time to the top.
      - medium
-     - Open. The real path is about 400 ps at SS, and the top's timing with the lanes' own views and flat timing judge it. A budget split of the credit pins would change the lane's constraints and was not made. On the global routes with propagated clocks the credit path into the strip keeps about 30 ps after the clock balance, while the ``xin`` paths from the strip miss (runs 84 and 86), so the lanes' clock cannot be skewed to help the ``xin`` paths. With the clock tree of run 91 the repair on the global routes takes every path to within 16.7 ps of setup at SS, the ``xin`` paths included. On the routed top after its ECO the top's sign-off with the lanes' views meets setup on every path between the strip and the lanes (run 108: +2.4 ps at SS on an ``xin`` path of lane 1), but flat timing reads an ``xin`` path from the DMA slice into lane 1 at -31.1 ps at SS (run 109; -10.3 ps in run 103, before the ECO's third stage delayed the slice's registers; -22.8 ps in run 97), and the credit paths from the lanes into the strip at +117.9 ps.
+     - Open. The real path is about 400 ps at SS, and the top's timing with the lanes' own views and flat timing judge it. A budget split of the credit pins would change the lane's constraints and was not made. On the global routes with propagated clocks the credit path into the strip keeps about 30 ps after the clock balance, while the ``xin`` paths from the strip miss (runs 84 and 86), so the lanes' clock cannot be skewed to help the ``xin`` paths. With the clock tree of run 91 the repair on the global routes takes every path to within 16.7 ps of setup at SS, the ``xin`` paths included. On the routed top after its ECO the top's sign-off with the lanes' views meets setup on every path between the strip and the lanes (run 108: +2.4 ps at SS on an ``xin`` path of lane 1), but flat timing reads an ``xin`` path from the DMA slice into lane 1 at -31.1 ps at SS (run 109; -10.3 ps in run 103, before the ECO's third stage delayed the slice's registers; -22.8 ps in run 97), and the credit paths from the lanes into the strip at +117.9 ps. Part of that difference lies in the lane's timing views: ``write_timing_model`` leaves out the lane's 5% derates, so the slow view's setup arc at ``xin_data[90]`` (-53.3 ps for a falling input) equals the lane's own path read without derates, while with them the same path reads -35.5 ps, 17.7 ps less room (a development read of run 110's lane: 7.1 ps on the data side, 10.7 ps on the clock tree inside the lane). The top read with the views is that much optimistic on each path into a lane; the views were not changed.
      - top sign-off ``slack`` (runs 104 and 108) and ``make flat-timing`` (runs 103 and 109) on the routed top after its ECO
    * - DR-36
      - After a core reset the DMA input would hold credits with no route and accept beats that the slice drops.

@@ -370,6 +370,6 @@ The ECO swaps the banned cells, repairs slew, capacitance, setup and hold on the
 
 The new wiring changes the coupling of every net, the clock nets included, so the hold repair before the route, on Steiner estimates, did not hold after it: the lane missed hold by 1.8 ps at FF on a scan path (run 56, ``runs/kit_eco_clock.rst``). A second stage (``flow/scripts/kit_eco_hold.tcl``, ``6_2_kit_hold``) therefore reads the routed ECO's own parasitics, which the first stage extracts with the scaled rules once its database is written, repairs hold with the same margins and setup guarded, legalizes the new cells with every other cell locked, and routes only the changed nets, around the kept wiring, before fill. On a few nets that route converges, unlike the ECO's thousands; where the router meets a pin without an access point (DRT-1231), the net is cleared and routed again, as in the lane's repair ECO. On the lane it added 7 buffers, rerouted 15 nets, took hold at FF from -1.8 to +5.7 ps with setup unchanged, and the ECO'd lane signs off (runs 60 and 61, ``runs/kit_eco_hold.rst``).
 
-At the top the route of every signal net moves setup as well as hold: the top's own repair ECO lost 88 ps of setup at SS on one path whose buffer its setup repair had taken out on estimates (run 71). The top therefore repairs in two passes of one script (``flow/scripts/top_eco.tcl``), in the frozen flow (``6_1_eco``, then ``6_1_eco2``) and in the kit ECO (``6_2_kit_hold``, with the banned cells on the flow's dont-use list): each pass reads its input's own extraction, repairs slew, setup (keeping every buffer) and hold, then slew once more, and routes its changed nets alone around the kept wiring where there are at most 2,000 of them, otherwise every signal net from the global routes (run 73, ``runs/top_eco_passes.rst``). Before the repair, each leaf clock net that reaches more than 30 um from its buffer to a register, with more than 50 ps of clock slew at a register at SS, gets a leaf buffer beside each group of its registers within 20 um, so that the old leaf is routed as an upper clock net on M4 and above (run 101, ``runs/rtl_repair.rst``). Each detailed route and the final extraction run in a session of their own, since a route stopped on a pin without an access point left its marker count to every later route in the same session (run 93). A third stage (``flow/scripts/top_eco_last.tcl``; ``6_1_eco3`` in the frozen flow, ``6_3_kit_last`` in the kit ECO, which has not run it yet) then mends the setup misses that the second pass's route left, on that pass's own extraction and with the committed SDC read again, as sign-off reads it, so that the port budgets count from the register that sign-off picks. Each register or clock gate under 10 ps of setup slack at SS gets up to six ``BUFx2`` between its leaf net and its clock pin, each kept only where it raises the smaller of that slack and the worst slack of the paths from the registers that the pin clocks, with 6 ps of hold left at their inputs at every corner. A clock gate becomes an ``ICGx2`` while it takes buffers: its stronger output clocks its registers about 10 ps earlier, so the buffer ahead of it moves the gate's own clock, against which its enable is checked, more than theirs. A register's scan input, which its neighbour in the chain drives, gets a buffer of the same cell with each clock buffer, so that its hold stays as it was. Setup repair, hold repair to 6 ps and slew repair follow, and the changed nets are routed alone (runs 105 and 106, ``runs/rtl_repair.rst``). On run 106 the scan inputs at the ends of the chains behind two later gates missed hold by up to 3.8 ps at FF once routed, though they had met 6 ps on the stage's estimates; a further run of the script on the stage's own database, to repair hold on routed parasitics, stopped in the resizer (run 107), so that miss is open. The stage checks neither port skew nor the slew on the leaves it changes: on run 106 it delayed a port register and the port registers behind two of the DMA's gates out of the 45 ps window, and one clock pin on a changed leaf reached 60.181 ps of slew at TT (run 108). The second pass had met those paths on estimates (+5.3 ps) and missed them once routed (-35.6 ps, run 101).
+At the top the route of every signal net moves setup as well as hold: the top's own repair ECO lost 88 ps of setup at SS on one path whose buffer its setup repair had taken out on estimates (run 71). The top therefore repairs in two passes of one script (``flow/scripts/top_eco.tcl``), in the frozen flow (``6_1_eco``, then ``6_1_eco2``) and in the kit ECO (``6_2_kit_hold``, with the banned cells on the flow's dont-use list): each pass reads its input's own extraction, repairs slew, setup (keeping every buffer) and hold, then slew once more, and routes its changed nets alone around the kept wiring where there are at most 2,000 of them, otherwise every signal net from the global routes (run 73, ``runs/top_eco_passes.rst``). Before the repair, each leaf clock net that reaches more than 30 um from its buffer to a register, with more than 50 ps of clock slew at a register at SS, gets a leaf buffer beside each group of its registers within 20 um, so that the old leaf is routed as an upper clock net on M4 and above (run 101, ``runs/rtl_repair.rst``). Each detailed route and the final extraction run in a session of their own, since a route stopped on a pin without an access point left its marker count to every later route in the same session (run 93). A third stage (``flow/scripts/top_eco_last.tcl``; ``6_1_eco3`` in the frozen flow, ``6_3_kit_last`` in the kit ECO, which has not run it yet) then mends the setup misses that the second pass's route left, on that pass's own extraction and with the committed SDC read again, as sign-off reads it, so that the port budgets count from the register that sign-off picks. Each register or clock gate under 10 ps of setup slack at SS gets up to six ``BUFx2`` between its leaf net and its clock pin, each kept only where it raises the smaller of that slack and the worst slack of the paths from the registers that the pin clocks, with 6 ps of hold left at their inputs at every corner. A clock gate becomes an ``ICGx2`` while it takes buffers: its stronger output clocks its registers about 10 ps earlier, so the buffer ahead of it moves the gate's own clock, against which its enable is checked, more than theirs. A register's scan input, which its neighbour in the chain drives, gets a buffer of the same cell with each clock buffer, so that its hold stays as it was. Setup repair, hold repair to 6 ps and slew repair follow, and the changed nets are routed alone (runs 105 and 106, ``runs/rtl_repair.rst``). On run 106 the scan inputs at the ends of the chains behind two later gates missed hold by up to 3.8 ps at FF once routed, though they had met 6 ps on the stage's estimates; a further run of the script on the stage's own database, to repair hold on routed parasitics, stopped in the resizer (run 107). On run 106 the stage also delayed a port register and the port registers behind two of the DMA's gates out of the 45 ps window, and one clock pin on a changed leaf reached 60.181 ps of slew at TT (run 108). Since commit 12b8c51 the stage therefore also: keeps a buffer only where each of core_clk's registers on a port path behind it stays within 40 ps of the mean clock arrival of all registers at both corners loaded, or no further out than before (sign-off's window is 45.45 ps, 5% of the period, at every corner); gives no buffer to a register on a leaf whose registers already see more than 45 ps of clock slew at SS, since that leaf is routed again, nor to the register that the port budgets count from; gives each scan input where a chain enters a gate's registers from outside them a buffer with each of the gate's clock buffers, as it does for a single register; and reports the worst clock slew of its changed clock nets on the new global routes. That version has not yet run on a routed top. The second pass had met those paths on estimates (+5.3 ps) and missed them once routed (-35.6 ps, run 101).
 
 The project's own netlist checks run again on the ECO'd levels (``make eco-netlist-checks``): flat timing of the ECO'd top with eight copies of the ECO'd lane, scan shift through every chain of both, and the four-state reset check on the gate-level netlists with the kit's cell models. In a netlist the reset check holds ``scan_en`` at 0, since scan enable selects every flop's scan input and is not part of the reset sequence. It also reads ``scan_out`` as data, because each chain ends on a flop without reset, which the RTL's ``scan_out`` does not have.

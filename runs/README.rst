@@ -1097,3 +1097,53 @@ One row for each flow run that decided something. Slack is at the slow corner (S
      - 
      - targets, scan shift and the reset check pass; SLVT 16.0% of 58,498 cells; 362 banned cells
      - ``rtl_repair.rst``
+   * - 110
+     - shg_lane, shg_top
+     - a new machine: ``make lane-abstract``, ``lane-clock`` (8 threads), ``top-place``, ``top-cts``, ``top-grt`` (8 threads), ``top-route`` (12 threads) from an empty build folder
+     - lane +23.5 at SS after its ECO; top -22.9 at SS on the global routes
+     - 
+     - lane +5.5 at FF; top +0.6 at FF on the global routes
+     - top 0 after global routing
+     - lane and top routers 0 markers
+     - the lane repeats run 81; the top's tree stage repeats run 91, its global-route stage differs slightly (three threads in run 91)
+     - ``rtl_repair.rst``
+   * - 111
+     - shg_lane
+     - ``make lane-signoff SIGNOFF_JOBS=4`` on run 110
+     - +24.5 at SS
+     - 
+     - +4.2 at FF
+     - 
+     - pass
+     - SIGNOFF PASS, every figure of run 69
+     - ``rtl_repair.rst``
+   * - 112
+     - shg_lane kit ECO
+     - ``make lane-kit-eco`` on run 110, then ``signoff run signoff/shg_lane_eco.toml``
+     - +10.1 at SS
+     - 
+     - +5.5 at FF
+     - 
+     - pass
+     - repeats run 94; SIGNOFF PASS, 21.0% of the cells changed
+     - ``rtl_repair.rst``
+   * - 113
+     - shg_top
+     - the revised third ECO stage up to its placement step on run 110's tree database and routed top (development reads)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no error; port window, leaf-slew bound and reference register seen to act; not kept
+     - ``rtl_repair.rst``
+   * - 114
+     - shg_lane
+     - the slow view's setup arc at ``xin_data[90]`` against the lane's own path (development read)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the views leave out the 5% derates: 17.7 ps of room more than flat on that path
+     - ``rtl_repair.rst``

@@ -4,9 +4,11 @@ Richelieu-SHG is the sheet-generator complex of the camera image processor. It f
 
 ![Routed top](runs/shg_top_routed.png)
 
-The repaired top after its ECO (876 x 218 um, run 101's `6_final.odb`, drawn by `scripts/layout_picture.py`) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band. The strip and the west band are dark with their wiring; the M8 and M9 supply mesh, which covers the whole die, is left out of the picture.
+The repaired top after its three-stage ECO (876 x 218 um, run 106's `6_final.odb`, drawn by `scripts/layout_picture.py`) has the eight lanes in a row, the crossbar strip above them and the DMA, register file and CDC in the west band. The strip and the west band are dark with their wiring; the M8 and M9 supply mesh, which covers the whole die, is left out of the picture.
 
 ## Status
+
+The build folder started empty on a new machine for runs 110 to 114, so every stage is being built again from the committed files. The lane came out as before, figure for figure, and signs off again (runs 110, 111); its kit ECO repeats run 94 and signs off again (run 112). The top was built again through its detailed route (run 110): its tree stage repeats run 91, its repair on the global routes, on eight threads where run 91's ran on three, ends a little differently (setup -22.9 ps at SS and hold +0.6 ps at FF, against -16.7 and -0.4 ps), and its detailed route converged to no marker in 68 minutes. Its ECO had started and had not finished when this was written, so the top's figures below are still those of runs 106, 108 and 109, whose databases this machine does not have. The ECO's third stage was revised for the three faults that run 108 showed (commit 12b8c51): a clock buffer must now keep each of `core_clk`'s port registers behind it within 40 ps of the mean clock arrival at both corners loaded, registers on leaves over 45 ps of clock slew at SS and the register that the port budgets count from take none, and a scan input where a chain enters a gate's registers gets a matching buffer. It ran without an error in development reads up to its placement step (run 113), but not yet as a stage on a routed top. `top_eco.tcl` no longer takes the third stage's skew buffers for tree buffers, so the kit ECO moves no register behind them.
 
 The top's RTL changed at commit ac8ce0e with four repairs: the crossbar's credit loop now fits its 16 credits on every link, the DMA ports close on a clock edge at a core reset, the fall of the fabric reset passes a synchronizer, and `CONFIG_DIFFERS` takes the same view of the core as `CORE_RESET` at a fabric release (`doc/spec.rst`, section "RTL freeze"). The lane's RTL did not change. The repaired RTL passes the functional sign-off (run 78), and the new bench checks fail on the RTL before it (`runs/rtl_repair.rst`). The lane was built again twice and repeats its earlier figures exactly, and signs off again (runs 76, 81, 83); its kit ECO, rebuilt on this build, repeats run 68 and signs off again (runs 94, 95). The repaired top's crossbar feeds the lanes' `xin` pins from the strip's bus registers through a slice's select in half a cycle; with the bus registers placed freely beside their sources those paths read -415 ps on the global routes before the clock balance (run 84). The flow now keeps every bus register in synthesis and fences the registers of each pair boundary into a column there (commit 489c28f, run 86), pairs the clock gates on the tree builder's gate tree so that the register tree is no longer delayed to match it (commit e22d88a, run 89), and moves the register tree's buffers 50 um above the lanes, clear of the wires at the lanes' pins (commit 8b588e3, run 91). The repaired top's detailed route converged to no marker (run 92). Its ECO (`make top-final`) runs in three stages. The first two passes of `top_eco.tcl` give each leaf clock net that reaches more than 30 um from its buffer, with more than 50 ps of clock slew at SS, a buffer beside each group of its registers, repair on their input's own extraction and route in sessions of their own (run 101); they left setup -35.6 ps at SS on 4 endpoints, which sign-off confirmed with every other check passing (run 104). A third stage (`top_eco_last.tcl`, runs 105 and 106) now delays the clock of a late register or clock gate by clock buffers, on the second pass's extraction with the committed SDC read again: 17 registers took 1 to 3 buffers, and the three clock gates on the DMA ports became `ICGx2` with one buffer ahead. Its sign-off (run 108) meets setup at every corner and mode for the first time on the repaired top, and passes 26 checks, but it fails `clocks` and leaves `slack` open on hold: the stage delayed a port register, `u_dma/dma_out_data[82]`, and the 129 registers behind two of the DMA's gates, which puts the port registers out of skew (80.6 ps at SS; 123 of 298 over at FF), one clock pin 0.2 ps over the slew limit at TT, and 9 scan inputs at the ends of the chains behind those gates 3.8 ps short of hold at FF. The stage checks neither port skew nor its registers' neighbours, and its hold repair works on estimates; a further run of the script for hold on routed parasitics stopped in the resizer (run 107). The project's floorplan targets and scan shift through every chain pass on it (run 109). The top's kit ECO has not been run on the repaired top.
 
@@ -23,7 +25,7 @@ Open, each in `signoff/pending` with its figure except the top's clocks, which f
 - **Top clocks** (`signoff`: FAIL, run 108): the ECO's third stage delayed the port register `u_dma/dma_out_data[82]` by two clock buffers and the 129 registers behind two of the DMA's clock gates by a stronger gate and a buffer, and the port registers are then out of skew at every corner (80.6 ps at SS, 73.5 ps at TT, 69.5 ps at FF against 45.45 ps; 1, 3 and 123 of 298 over). One register clock pin, `u_xbar/g_port[6].g_on.u_slice/credit_select_q[4]`, sees 60.181 ps of slew at TT against 60 ps; its leaf net gave a register to one of the stage's clock buffers and was routed again. The stage checks neither port skew nor the slew on the leaves it changes. There is no pending row for this: the check fails.
 - **Top hold** (`signoff`: slack open, run 108): -3.8 ps at FF, -1.9 ps at TT and -0.8 ps at SS, in `func` and `shift`, on 9 scan inputs at the ends of the chains behind those two DMA gates (`u_dma/dma_out_data[8]`, `u_dma/fifo_q[1501]` and others), which the stage's hold repair met on estimates. A run of the script on its own database to repair hold on routed parasitics stopped in the resizer (run 107). Setup is met at every corner (+2.4 ps at SS on a path from the strip into lane 1's `xin` pins).
 - **Flat timing** across the hierarchy (run 109): setup -31.1 ps at SS in `func` on an `xin` path from the port-8 slice's `launch_data[90]` into lane 1 (DR-35; -10.3 ps in run 103, before the third stage delayed that slice's registers), hold -3.8 ps at FF in `func` and -3.3 ps at FF in `shift`; `shift` setup met.
-- **The top's kit ECO** has not been run on the repaired top, so `eco-checks` fails on the missing database. Its second stage runs `top_eco.tcl`, whose section on registers on upper clock nets would take a leaf net that now drives one of the third stage's clock buffers for an upper net and move that leaf's other registers behind the buffer; that section has to leave those buffers out before the kit ECO runs (a change to `top_eco.tcl` also reruns the frozen flow's ECO). Its third stage (`6_3_kit_last`) has not run. On the top of the RTL before the repair (run 75) it swapped all 330 banned gates and completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed.
+- **The top's kit ECO** has not been run on the repaired top, so `eco-checks` fails on the missing database. Its second stage runs `top_eco.tcl`, whose section on registers on upper clock nets would have taken a leaf net that drives one of the third stage's clock buffers for an upper net and moved that leaf's other registers behind the buffer; since commit 12b8c51 it leaves those buffers out (not yet run). Its third stage (`6_3_kit_last`) has not run. On the top of the RTL before the repair (run 75) it swapped all 330 banned gates and completed at setup -27.2 ps at SS, hold -8.3 ps at FF and 10 slew pins at SS on its own extraction, 3.0% of the top's cells changed.
 
 Since run 73 the top's ECO on the routed database runs in two passes, and since run 106 a third stage follows them. The routed top of run 70 read setup -36.8 ps, hold -21.9 ps and 457 slew faults at SS on its own extraction. The ECO's single pass (run 71) closed most slew faults but lost 88 ps of setup: its setup repair had taken a buffer out of a 222 um net, which met on estimates and not once routed. Setup repair now keeps every buffer, and a second pass repairs the first pass's route on that route's own extraction and routes its 539 changed nets alone (run 73, `runs/top_eco_passes.rst`).
 
@@ -50,11 +52,11 @@ A bold figure misses its limit. The top's column is the repaired top after the t
 
 Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `runs/`:
 
-- The top's detailed route converges in six or seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36), 1 h 42 min (run 57) 51 minutes (run 70) and 62 minutes (run 92) on five machines, holding 28 to 31 GB at peak. The top's ECO routes every signal net again in its first pass (98 minutes in run 73, 87 in run 93, 65 in run 101) and, in its second, the first router pass takes up much of the old wiring around the changed nets (53 minutes for 539 nets in run 73; 48 minutes for 906 nets in run 101). `make top-final` therefore takes about two hours after the route. A router cannot share the machine with a second router or a full sign-off.
+- The top's detailed route converges in six or seven passes on twelve threads: 2 h 17 min (run 33), 60 minutes (run 36), 1 h 42 min (run 57) 51 minutes (run 70), 62 minutes (run 92) and 68 minutes (run 110) on six machines, holding 28 to 31 GB at peak. The top's ECO routes every signal net again in its first pass (98 minutes in run 73, 87 in run 93, 65 in run 101) and, in its second, the first router pass takes up much of the old wiring around the changed nets (53 minutes for 539 nets in run 73; 48 minutes for 906 nets in run 101). `make top-final` therefore takes about two hours after the route. A router cannot share the machine with a second router or a full sign-off.
 - Clock on routed wires. The lane trunk runs 60 um above the lanes and matches its estimate on the global routes within 3 ps, and the balance on the global routes puts the lanes within 9 ps of the top's registers (run 28). The register tree itself spreads on the global routes, since its upper nets detour and the leaf nets take the signal layers. Moving whole late branches up the tree (run 39) brought setup at the end of the global-route stage from -196.2 to -97.5 ps, but the moved branches made local skew between registers that talk to each other (-122.8 ps of hold on the route control), so it was taken out again. Non-default rules for the clock nets on the upper layers (a trial in the previous pass) halved the clock slew but spread the port registers further, and aiming the re-homed port registers at the mean of every register (run 58) left their spread as it was. The late side was one upper tree net, `clknet_4_0__leaf_core_clk_regs`, whose loads saw their clock from 507 to 619 ps at SS on the routed top (run 57), its far end at the DMA. Every net of that level is now split (run 66). The tree stage used to leave every clock buffer that it took out of the channels in the strip's lowest rows, beside the wires at the lanes' pins, where the global routes of its upper nets and of the gated trees' roots detoured (245 ps on one net of 197 um at FF, run 89); at 50 um above the lanes 129 registers stand more than 50 ps late on the global routes instead of 1,581, and the port registers' mean is 8.6 ps from the mean of all registers instead of 50 ps (run 91). That move also takes leaf buffers 40 um or more away from their registers, and global routing gives leaf nets the signal layers, so those leaves ran on M2 and M3 beside the lanes' pins and 953 clock pins saw more than 60 ps of slew at TT (run 99). The top's ECO now gives each such leaf a buffer beside each group of its registers, so the old leaf is routed as an upper net on M4 and above (run 101); on a development read after its first pass a quarter of all registers came 13.8 ps or more later at SS than on run 93, at most 42.0 ps. Sign-off then meets clock slew (48.0 ps at TT at most) and port skew at every corner (36.8 ps at most; run 104). The third ECO stage's clock buffers broke both again (run 108: port skew 80.6 ps at SS, one pin at 60.181 ps of slew at TT). The tree stage itself still moves the leaf buffers: the fix sits in the ECO, on the routed database.
 - Repair on the global routes (run 35) took the slew faults there from 1,226 to 24 and hold at FF from -206.5 to -3.1 ps, but its single legalisation at the end cost 156 ps of setup and 162 slew faults, and hold repair padded the DMA's input paths, which then missed setup by 192 ps routed (run 36). Each step is now legalised before the next, and with the split upper clock nets the stage ends at setup -20.9 ps and hold -0.9 ps (run 66, 66 minutes). The bypass of hold buffers on setup-failing paths found nothing to take out there (run 64), and its hold test had read no slack at all until this pass (DR-33).
 - The ECO scripts take the signal wiring off and route every net again from the global routes when they change thousands of nets, because routes of the changed nets alone stalled then (685 markers on the lane in run 42, 1,760 on the top in run 43). This converges, but the new wiring changes the coupling on every net: it moved hold on a lane scan path below zero (runs 53 to 56), and at the top it moves setup and hold by 10 to 20 ps against the repair's estimates (runs 71, 73). A second stage on the routed database's own extraction mends this: the kit ECO's hold stage on the lane (runs 60, 61), and at the top a second pass of the top's ECO script, in the frozen flow and in the kit ECO (run 73). The kit ECO's first stage (`kit_eco.tcl`, shared with the lane) still lets setup repair take buffers out, the fault behind run 71's loss; at the top the second stage repairs after it. Changing it would rebuild the lane's kit ECO, which signs off, and was left for now.
-- The ECO's third stage (`top_eco_last.tcl`) judges each clock buffer on the endpoint's slack, the paths from the registers behind it and their hold, on the second pass's extraction with the new nets estimated. It does not check port skew, the slew on the leaves it changes, or hold at the chain ends behind a gate once routed (run 108). Its logic for locking unchanged cells, finding the changed nets and routing them in `top_eco.tcl`'s sessions repeats that of the other ECO scripts (`duplicates` lists the pairs); sharing it would change `top_eco.tcl` and rerun the frozen flow's ECO. Its first version passed its 10 ps margin in seconds to a report in ps, so it took only the failing endpoints (run 105).
+- The ECO's third stage (`top_eco_last.tcl`) judges each clock buffer on the endpoint's slack, the paths from the registers behind it, their hold, and the distance of its port registers from the mean clock arrival, on the second pass's extraction with the new nets estimated, at the slow and fast corners only; sign-off also judges port skew at TT, which the stage's 40 ps window (against 45.45 ps) is meant to cover. On run 106 it did not check port skew, the slew on the leaves it changes, or hold at the chain ends behind a gate (run 108); the revision of commit 12b8c51 checks the first, keeps slow leaves as they are and buffers those chain ends, but has not run on a routed top (run 113). Its leaf-slew bound (45 ps at SS) is a judgment: it may keep registers that need a later clock from getting one. Its hold repair still works on estimates, and the changed leaves are still routed again. Its logic for locking unchanged cells, finding the changed nets and routing them in `top_eco.tcl`'s sessions repeats that of the other ECO scripts (`duplicates` lists the pairs); sharing it would change `top_eco.tcl` and rerun the frozen flow's ECO. Its first version passed its 10 ps margin in seconds to a report in ps, so it took only the failing endpoints (run 105).
 - The clock gates of the DMA and of the port-8 slice see their clock 112 to 147 ps before their registers (run 36), so their enables from `dma_out_ready` and `dma_in_valid` missed setup at SS by 30.8 and 21.5 ps; on run 101's top `dma_in_valid` into the port-8 slice's gate missed by 3.6 ps (run 104). Clones of each gate for every 16 registers (run 41) gained about 60 ps of clock but lost most of it in the enable's wider fanout and cost 1,312 more hold buffers. The ECO's third stage now makes such a gate an `ICGx2` with a clock buffer ahead of it, which moves the gate's clock later by more than its registers' (run 106: the enables met setup at sign-off); the registers behind it move a few ps too, and on run 108 that broke port skew and hold at the chain ends behind two of the DMA's gates. Moving the buffer of `dma_in_valid` to its port, 143 um away, gained only 3.2 ps at the gate once routed (run 105). Registering the enables at the ports is an RTL change after the freeze and was not made.
 - The kit's ban, as read here, leaves no AOI or OAI cell, and nine banned `xp` functions have no AND-OR or OR-AND cell to replace them. Neither frozen database holds one; the ECO stops if it meets one.
 - The repaired top has no kit ECO yet, so flat timing, scan shift and the reset check have not run on an ECO'd top; on the lane's rebuilt kit ECO scan shift and the reset check pass (run 95).
@@ -63,6 +65,7 @@ Known weak points, each also in `signoff/pending`, `doc/design_review.rst` or `r
 - Mutants that no port can see survive: in the lane a one-cycle-late start check on a sheet that cannot be taken yet, and a read-data register load that a retry overwrites. At the top an earlier draw led to a check that a sheet is taken only after its last input beat entered the top, and a run that holds back late rows (mutant 22). The draw on the repaired RTL (run 80) leaves four survivors that no port can see: the segment-0 start check of sheet (j,1) (mutant 9), whose rows are always written before the segment-1 rows it also reads; lane 4's write-queue entry 5 taking the high word in bank 0 (mutant 109, 107 in the earlier draw), which only ever holds rows whose second beat puts it there; a slice's launch data register loading in cycles without a beat (mutant 94), whose data every later register and port takes only with its valid; and every core reset released one cycle earlier (mutant 12), inside the interface's bound of 8 cycles. Run 78 had two more, a write-back skid pointer without its reset and the held fill copy loading at the wrong time (96 and 102), and the bench gained tests that catch both (commit 7e847e4).
 - After a core reset that spans a single clock edge, the DMA ports used to reopen for one cycle before the strip reset reached the DMA, sending a stale output beat and taking an input beat that was then lost. The DMA now keeps `dma_in_ready` and `dma_out_valid` low until its strip reset has been applied and released after every low sample of the core reset synchronizer (commit 474dfae, a change after the freeze with the probe as its reason). The top bench's `dma_reset` run tests this with one-edge and longer resets under traffic both ways, and it fails on the old RTL with 30 errors. Since commit ac8ce0e the ports close just after the first edge that samples the reset, and the `dma_reset` run's rounds inside a cycle check it.
 - At three pair hops (lanes 0 and 1 with lanes 6 and 7) a lane-to-lane link's credit loop is 16 cycles, all of its 16 credits, so one cycle more anywhere in the loop costs a sixteenth of the rate. A destination lane's own reads also slow its link while they have the banks (about 0.67 beat per cycle during a sheet load at three hops, 49 beats per 64 cycles in all against the 32 a lane needs; DR-39). The `link_rate` run measures the link with no reads only.
+- The lane's timing views leave out the lane's 5% derates (`write_timing_model` does not apply them): the slow view's setup arc at `xin_data[90]` equals the lane's own path read without derates, 17.7 ps more room than with them (run 114). The top's sign-off, which reads those views, is that much optimistic on each path into a lane, and flat timing is not (DR-35). The views were not changed.
 - The repair made two paths single-cycle between the strip and the lanes: from a strip register through a slice's select into a lane's `xin` pins, and from one lane's credit register through the strip into another lane's write-back. The lanes give each of their crossbar pins 50% of the cycle outside. With ideal clocks the placed paths showed about 200 to 300 ps to spare (run 77), but that view gives the lane the 229 ps of its own clock tree for free. With propagated clocks on the global routes the `xin` paths miss (run 84: -415 ps before the balance; run 86, with the bus registers at the pair boundaries: -198.8 ps from a bus register and -280.5 ps from the DMA slice), and a lane's credit into the strip keeps only about 30 ps after the balance, so skewing the lanes later cannot help. After the repair on the global routes of run 91 no path misses by more than 16.7 ps there. On the routed top after its ECO, sign-off with the lanes' views finds no path between the strip and the lanes among its misses (runs 104 and 108; +2.4 ps at SS on an `xin` path of lane 1 in run 108), but flat timing reads an `xin` path from the DMA slice into lane 1 at -31.1 ps at SS (run 109; -10.3 ps in run 103 before the third stage delayed the slice's registers, -22.8 ps on run 93). The lane's budgets were not changed (DR-35).
 - From run 85 to run 88 the top's register tree came out about 170 ps later than in runs 66 to 84 (760.7 ps at the tree stage's balance against about 590 ps). The cause was the tree builder's tree for the 53 clock gates: left to choose its own clusters, it hung gates 800 um apart on one leaf, their clocks came 700 to 850 ps after the root, and the builder delayed every other branch to match (88 latency buffers). The flow now pairs the gates within 30 um, and the tree stage ends with 30 latency buffers and the top registers at 573.9 ps (run 89, `runs/rtl_repair.rst`).
 - With the repair, the workload's `sheet_cycles` rose from 48.41 to 50.98 in the same bench (50.76 in run 78's sign-off bench), growing along the chain of lanes. The steady rate is unchanged (48.2 to 48.8 cycles a sheet on both RTLs over a seven-image stream). The rise is a delay at the end of a job: with the shorter credit loop an upstream lane's last burst reaches the downstream lane at full rate, and its writes take bank cycles from the loads of the last image, as the bank arbitration prescribes. No credit is lost (run 82, `runs/rtl_repair.rst`). Only the eight-lane workload was traced.
